@@ -1,0 +1,24 @@
+module npf_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic meta_n;
+  logic hold_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_n <= 1'b0;
+      hold_n <= 1'b0;
+    end else begin
+      meta_n <= 1'b1;
+      hold_n <= meta_n;
+    end
+  end
+
+  // scan controls the reset straight from the pin
+  assign rst_sync_n = test_mode ? rst_n : hold_n;
+
+endmodule

@@ -1,0 +1,46 @@
+include = "signoff/npf.limits.toml"
+design = "designs/npf.json"
+patience = 3
+
+[files]
+synth = "build/npf/synth.v"
+def = "build/npf/final.def"
+gds = "build/npf/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "npf_slice"
+lef = "build/npf_slice/npf_slice.lef"
+gds = "build/npf_slice/final.gds"
+lib = { slow = "build/npf_slice/npf_slice_ss.lib", typical = "build/npf_slice/npf_slice_tt.lib", fast = "build/npf_slice/npf_slice_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/npf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npf_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/npf_capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n", "rst_n"]
+modes = ["func"]
+reason = "each reset is released through its own domain's reset synchronizer and synchronized into the other domain for the register handshake"

@@ -1,0 +1,33 @@
+include = "signoff/npf_slice.limits.toml"
+design = "designs/npf_slice.json"
+
+[files]
+synth = "build/npf_slice/synth.v"
+def = "build/npf_slice/final.def"
+gds = "build/npf_slice/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/npf_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npf_slice_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/npf_slice_capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
