@@ -1,0 +1,35 @@
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : [file dirname [info script]]}]
+
+set clk_period 833
+set reg_clk_period 5000
+source $constraints/npf_clocks.sdc
+
+# scan muxes take functional data
+set_case_analysis 0 [get_ports scan_en]
+# reset synchronizers in use
+set_case_analysis 0 [get_ports test_mode]
+
+source $constraints/margins.sdc
+source /opt/signoff/sdc.tcl
+
+set west_budget 330
+set east_budget 375
+set north_budget 2500
+set test_budget 333
+set reg_test_budget 2000
+source $constraints/npf_west.sdc
+source $constraints/npf_east.sdc
+source $constraints/npf_north.sdc
+source $constraints/npf_test.sdc
+source $constraints/npf_crossings.sdc
+
+# asynchronous resets
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+# rst_n and reg_rst_n are asserted asynchronously and released through a two-flop reset
+# synchronizer in each domain, so only their wires to those synchronizers are bounded, to
+# one clk period after the input delay.
+set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
+# reg_rst_n bounded alike, after its register port budget
+set_max_delay -ignore_clock_latency [expr {$north_budget + 833}] -from [get_ports reg_rst_n]
+# no hold check on a reset that has no fixed phase to either clock
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -1,0 +1,16 @@
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : [file dirname [info script]]}]
+
+set clk_period 833
+source $constraints/npf_slice_clocks.sdc
+
+# scan muxes take functional data
+set_case_analysis 0 [get_ports scan_en]
+# reset synchronizer in use
+set_case_analysis 0 [get_ports test_mode]
+
+source $constraints/margins.sdc
+source $constraints/npf_slice_sram.sdc
+source /opt/signoff/sdc.tcl
+
+set spine_budget 500
+source $constraints/npf_slice_spine.sdc
