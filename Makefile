@@ -1,0 +1,27 @@
+# Brownsea-NPF build
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+LEVELS := npf_slice npf
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: all model bench shares ci clean
+
+all: synth
+
+model:
+	bash model/run.sh
+
+bench:
+	signoff run signoff/npf.toml --only lock,design,bench --out build/signoff/npf.bench
+
+shares: synth
+	python3 scripts/netlist_shares.py build/npf_slice/synth.v --top npf_slice
+	python3 scripts/netlist_shares.py build/npf/synth.v --top npf
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*
