@@ -169,8 +169,8 @@ Register port (north edge, ``reg_clk``)
 
 The requester sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``. It holds all four
 until it sees ``reg_ack`` high, then lowers ``reg_req``. The block lowers ``reg_ack`` after it has seen ``reg_req`` low.
-A new request may be raised once ``reg_ack`` is seen low. A transfer takes about 4 ``reg_clk`` cycles and 10 ``clk``
-cycles. The port inputs are sampled on ``reg_clk`` and may change 2.5 ns after its rising edge.
+A new request may be raised once ``reg_ack`` is seen low. A transfer takes about 8 ``reg_clk`` cycles
+(40 ns). The port inputs are sampled on ``reg_clk`` and may change 2.5 ns after its rising edge.
 
 Stacks
 ------
@@ -306,8 +306,10 @@ registers return to their reset values. ``tu_push_ready``, ``tu_pop_ready`` and 
 ``rst_n`` is asserted and stay low until 6 or 7 ``clk`` cycles after its release, and returns are ignored until then.
 The first push or pop may be taken in the first cycle in which its ready is high. Lines in flight are not
 delivered. The register port's front end keeps running. A register request that is pending while ``rst_n`` is asserted
-waits without acknowledge and is performed once, after the reset, on the reset register values. A write that was
-performed before ``rst_n`` is undone by the reset.
+waits without acknowledge and is performed once, after the reset, on the reset register values. A transfer that the
+``clk`` side performed just before ``rst_n`` can still be acknowledged during the first three ``reg_clk`` edges of the
+reset, because the acknowledge crosses a synchronizer; it is then not performed again, and an acknowledge that has
+risen stays high until ``reg_req`` falls. A write that was performed before ``rst_n`` is undone by the reset.
 
 ``reg_rst_n`` resets the register port's front end only: ``reg_ack`` goes low, and the ``clk`` domain, its
 registers and its traffic go on unchanged. A transfer in progress when ``reg_rst_n`` is asserted is either performed

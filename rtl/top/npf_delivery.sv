@@ -1,0 +1,91 @@
+module npf_delivery (
+  input  logic              clk,
+  input  logic              rst_sync_n,
+  input  logic              scan_en,
+
+  input  logic [5:0]        line_valid,
+  input  logic [5:0][5:0]   line_ray,
+  input  logic [5:0][63:0]  line_entry,
+  input  logic [5:0][511:0] line_data,
+
+  output logic              tu_line_valid,
+  output logic [8:0]        tu_line_ray,
+  output logic [63:0]       tu_line_entry,
+  output logic [511:0]      tu_line_data
+);
+
+  logic         merge_valid;
+  logic [8:0]   merge_ray;
+  logic [63:0]  merge_entry;
+  logic [511:0] merge_data;
+  logic [2:0]   source;
+  logic [5:0]   merged_ray;
+  logic [63:0]  merged_entry;
+  logic [511:0] merged_data;
+  logic         merge_clk;
+  logic         output_clk;
+
+  // the slices drive zeros when not valid, so an OR merges them
+  always_comb begin
+    merged_ray = 6'd0;
+    merged_entry = 64'd0;
+    merged_data = 512'd0;
+    for (int s = 0; s < 6; s++) begin
+      merged_ray = merged_ray | line_ray[s];
+      merged_entry = merged_entry | line_entry[s];
+      merged_data = merged_data | line_data[s];
+    end
+  end
+
+  assign source[0] = line_valid[1] || line_valid[3] || line_valid[5];
+  assign source[1] = line_valid[2] || line_valid[3];
+  assign source[2] = line_valid[4] || line_valid[5];
+
+  // one line a cycle, because one pop or token is taken a cycle and every slice has the same latency
+  one_source : assert property (@(posedge clk) disable iff (!rst_sync_n) (line_valid & (line_valid - 6'd1)) == 6'd0);
+
+  // spine delivery stage, kept open for one cycle after the last line and in reset to load the zeros
+  npf_clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    ((line_valid != 6'd0) || merge_valid || !rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= (line_valid != 6'd0);
+    end
+  end
+
+  always_ff @(posedge merge_clk) begin
+    merge_ray <= {source, merged_ray};
+    merge_entry <= merged_entry;
+    merge_data <= merged_data;
+  end
+
+  // east output register
+  npf_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (merge_valid || tu_line_valid || !rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      tu_line_valid <= 1'b0;
+    end else begin
+      tu_line_valid <= merge_valid;
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    tu_line_ray <= merge_ray;
+    tu_line_entry <= merge_entry;
+    tu_line_data <= merge_data;
+  end
+
+endmodule
