@@ -1,0 +1,366 @@
+Slice micro-architecture
+========================
+
+The slice partition ``npf_slice`` keeps the stacks, line records and lines of 64 rays. It looks up every push, pop and
+replay token in one cycle against per-ray state held in flip-flops, reads the popped entry and its line from the
+macros in the next cycle, and registers the result at its line outputs. Scan lanes read entries below each ray's top
+and offer them to an issue stage, which sends at most one node request a cycle. Returns are written into four line
+banks through a two-entry write buffer. The ports, the timing at the ports and the top's side of the protocol are in
+the Brownsea-NPF interface specification and the top-level section of this manual. ``LANES`` is 4 in the RTL.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``npf_slice``
+     - Reset synchronizer, input registers, slice clock gate, status pulses, wiring of the units.
+   * - ``npf_slice_rays``
+     - Ray table: depth, outstanding pop, four line records and the registered prefetch view of each ray, the search
+       for the owner of a return.
+   * - ``npf_slice_lookup``
+     - Pop, push and replay decisions of the lookup cycle (combinational).
+   * - ``npf_slice_stack``
+     - Stack macros ``u_stack_0`` to ``u_stack_3``, push write register and its read bypass.
+   * - ``npf_slice_lines``
+     - Return input register, write buffer, forward register, line banks ``u_bank_0`` to ``u_bank_3``.
+   * - ``npf_slice_pending``
+     - Pending table of 8 entries and the replay request.
+   * - ``npf_slice_lane``
+     - One scan lane, ``LANES`` instances.
+   * - ``npf_slice_issue``
+     - Demand selection, prefetch arbitration, queue credits, request output register.
+   * - ``npf_slice_slots``
+     - Free vector and first-free register of each bank.
+   * - ``npf_slice_deliver``
+     - Read stage, slice output register, outstanding-pop timer.
+
+Ray ``r`` uses stack macro ``r[1:0]``, row ``{r[5:2], index}`` with index 0 at the bottom, and line bank ``r[1:0]``.
+Macro ``m`` is scanned by lane ``m mod LANES``.
+
+Ray table
+---------
+
+Each ray holds its depth (0 to 8), an outstanding-pop bit and four line records. A record holds a state, the stack
+index of its entry, its slot in the ray's bank and a popped bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Meaning
+   * - free
+     - 0
+     - No line. The record uses no credit.
+   * - requested
+     - 1
+     - Request sent, line not yet returned.
+   * - arrived
+     - 2
+     - Line in the return input register or the write buffer. An arrived line is always in the write buffer after
+       the cycle of its return.
+   * - held
+     - 3
+     - Line written into the bank.
+
+A pop or a lane matches only records that are not popped, and a replay only the popped record. A record that is not
+popped always refers to an entry below the top (index less than depth), because a pop consumes or marks the record of
+its entry. At most one record of a ray is popped, since at most one pop of a ray is waiting. The credits in use are the
+records that are not free, demand records included.
+
+All of a ray's flip-flops sit behind its own clock gate. The same gate clocks the ray's prefetch view, a set of
+registers computed every clocked cycle from the ray's records, depth and the settings:
+
+- the topmost index ``i`` with ``depth - D <= i <= depth - 1`` that has no record (the candidate),
+- whether the credits in use are below the credit limit ``C``, and the first free record,
+- the deepest held record that is not popped, its index and slot,
+- eligibility: slice enabled, a candidate exists, and either a credit is free or a held line lies below the candidate.
+
+The view is one cycle behind the records. A per-ray ``touched`` bit, set in the cycle after any change of the ray,
+marks the view as stale, and lanes and the issue stage skip a touched ray for that cycle. A change of a setting marks
+every ray for one cycle.
+
+Pop and push
+------------
+
+Cycle ``k`` is the cycle in which the top took the pop. The slice sees it on its inputs in ``k+2``.
+
+.. list-table:: Pop that finds its line
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Slice
+   * - k+2
+     - ``pop_valid`` and ``pop_ray`` at the inputs. The ray is registered in binary and one-hot.
+   * - k+3
+     - Lookup. The one-hot ray selects depth, outstanding bit and records. Errors are decided, early pop first. The
+       record with index ``depth-1`` is found. Stack row ``{ray[5:2], depth-1}`` and the bank slot are driven to the
+       macros. Depth, records, pending table and free list are updated at the end of the cycle.
+   * - k+4
+     - Read stage. The entry comes from the stack macro, or from the bypass register when the row was in the push write
+       register. The line comes from the bank, or from the forward register. The output register loads.
+   * - k+5
+     - ``line_valid``, ``line_ray``, ``line_entry`` and ``line_data`` from the output register.
+
+The lookup outcome depends on the state of the matching record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Record
+     - Outcome
+   * - held, bank free
+     - Bank read, delivery in k+5, record and slot freed.
+   * - held, bank forced by a full write buffer
+     - Record marked popped, pending entry ready, replay later.
+   * - arrived
+     - Line copied from its write buffer entry into the forward register, delivery in k+5, the entry dropped, record
+       and slot freed.
+   * - requested, its return in the return input register
+     - Line copied from the return input register, delivery in k+5, the return is neither buffered nor written, record
+       and slot freed.
+   * - requested
+     - Record marked popped, pending entry waiting.
+   * - none
+     - Pending entry needing a demand.
+
+A freed slot goes back to the bank's free list one cycle after the lookup. ``pend_credit`` pulses in k+4 for a pop
+that leaves no pending entry (delivered or dropped as an error) and for every replay delivery.
+
+A push is looked up in the same cycle as a pop. Its depth is taken after a same-cycle pop of the ray, so the pushed
+entry takes the row that the pop read. The push write register is loaded at the end of the lookup and writes the macro
+in the next cycle. A pop lookup in that cycle whose row is in the register does not read the macro, and the register
+is copied into the bypass register instead. Lanes never need the bypass, because a lane skips a ray in the cycle after
+its push. No macro row is read and written in one cycle.
+
+Returns
+-------
+
+A return is registered in the return input register in cycle ``R``. Its tag names the bank and slot, and the owner is
+the record of a ray of that bank in state requested with that slot. The search compares all records in parallel. A
+return that has no owner is dropped and counted by ``rsp_dropped`` in ``R+1``.
+
+Each bank is read or written once a cycle, in this order of priority.
+
+#. A pop or token that targets the bank, unless the bank is forced. The bank is read even when the lookup then finds
+   no held line there.
+#. The older write buffer entry for the bank.
+#. The younger write buffer entry for the bank.
+#. The return input register, when no buffer entry is for the bank and the return has an owner.
+
+A return written directly in ``R`` makes its record held. Otherwise it enters the write buffer at the end of ``R`` and
+its record becomes arrived. Both entries can be written in one cycle when they are for different banks. When both
+entries are valid and a return is in the input register, the older entry is written whatever the lookup targets, and
+a held line that a pop wants from that bank becomes a ready pending entry. Because a line is dropped from the buffer
+when a delivery takes it, no two buffer entries ever hold the same slot.
+
+Select, address and clock enable of a bank depend only on registers. Only the write enable waits for the owner search,
+so a dropped return leaves its bank with a read.
+
+Pending table and replay
+------------------------
+
+The pending table has 8 entries, which is the top's count of free entries. An entry holds the ray, the record number,
+the slot, the popped entry and a state (needs demand, waiting, ready). It is allocated at the lookup, and its popped
+entry is loaded from the read stage one cycle later. A waiting entry becomes ready when the return input register holds
+its bank and slot. A demand entry becomes waiting when its demand issues.
+
+``replay_request`` is a register loaded with the OR of the next state's ready bits, so it falls at the end of the
+lookup that delivers the last ready entry. A replay token takes the lowest ready entry. The line is forwarded from the
+write buffer when the buffer holds the entry's slot, and read from the bank otherwise. A forced bank makes the token do
+nothing. The delivery runs on the pop schedule with the kept entry.
+
+Scan lanes
+----------
+
+A lane serves one macro at four lanes and two macros at two lanes. Its rays are ordered with the macros interleaved,
+so a lane with two busy macros alternates between them.
+
+.. list-table:: Prefetch
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Lane and issue stage
+   * - P
+     - Round-robin pick among the lane's rays that are eligible, not touched and not already picked or offered.
+   * - P+1
+     - Read of row ``{ray[5:2], candidate}`` if the pick is still eligible and untouched, no pop targets the macro, and
+       the offer register is free or leaving. The candidate's view is registered.
+   * - P+2
+     - Offer to the issue stage. The address comes from the macro output and is kept in the offer register if the
+       offer waits.
+   * - P+3
+     - ``req_*`` from the request output register.
+
+An offer is dropped when its ray has a push or pop lookup in the read cycle or any later cycle up to issue, whatever the
+issue stage does in that cycle. It waits while its ray is touched. A cleared slice enable drops offers and stops the
+lane. The lane's clock gate is enabled from a register that is set while the lane has an eligible ray, a pick or an
+offer.
+
+Issue and slot allocation
+-------------------------
+
+A demand goes through three cycles. A needs-demand pending entry is chosen round-robin (cycle D), its ray's view and the
+held record's slot are registered (D+1), and the demand issues in D+2 when the view is fresh, a demand-queue credit is
+free and either a credit and a free slot or a held line are available. Otherwise the entry is chosen again later. A
+demand of a ray without a free credit takes over the ray's deepest held line that is not popped. Its slot is reused,
+and the record becomes requested and popped.
+
+A prefetch issues only when no demand issues, from the lanes in round-robin order, with a prefetch-queue credit. With a
+free credit it takes a new record and slot. Otherwise it takes over the deepest held line below its candidate. The
+queue credit counters start at 2 and 4 and are raised by ``demand_credit`` and ``prefetch_credit``.
+
+Each bank keeps a 64-bit free vector and a first-free register with a valid bit. The register is computed in every
+cycle in which the bank can allocate, from the free vector without the register's own slot when the bank allocates,
+and from the whole vector otherwise. A slot returned by a delivery is added one cycle after the lookup, and the
+register is computed again in the next cycle. The issue cycle therefore needs only the register, its valid bit and the
+credit bit of the view.
+
+Outstanding pop
+---------------
+
+The outstanding bit of a ray is set by a pop lookup that is not an error and cleared at the sixth edge after the output
+register loads the ray's line. A five-stage shift register after the output register carries the ray to the clear. A
+pop looked up while the bit is set is an early pop. The timing matches the interface's rule because the line reaches
+``tu_line_*`` two cycles after the output register, and a pop is looked up three cycles after the cycle in which it was
+taken.
+
+Clock gating
+------------
+
+The slice clock runs in a cycle when its enable register was set in the cycle before. The register is set by reset,
+by ``wake`` registered (a push, pop, token or return on the inputs in the next cycle), by a queue credit pulse, and by
+any of the following being held: an input register valid, a ray with entries, a pending entry, a write buffer entry, a
+push write, a valid in the read stage, output register, timer, lanes or issue stage, or a slot being returned.
+``resident`` is the same condition, registered.
+
+Every gate enable comes from registers or from signals known early in the cycle, such as the one-hot lookup ray or the
+presence of an offer. Each is a superset of the events that change the flops behind the gate. The late decisions of
+the lookup and the issue stage feed only the flops' data inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - Gate
+     - Count
+     - Enable
+   * - slice
+     - 1
+     - slice enable register
+   * - ray
+     - 64
+     - a lookup, token, offer, demand, return or write buffer entry of the ray, its outstanding clear, the ``touched``
+       bit, a settings change
+   * - pending entry, popped entry
+     - 8 + 8
+     - allocation probe, demand probe, arrival, token, load
+   * - write buffer entries
+     - 2
+     - return input register valid and the entry being the target
+   * - forward register
+     - 1
+     - a lookup while the return input register or the buffer holds a line
+   * - bank free vector
+     - 4
+     - an offer or demand for the bank, a returned slot, the refresh after it
+   * - lane, offer address
+     - 2 per lane
+     - lane enable register, fresh offer
+   * - issue view, request register
+     - 2
+     - chosen demand, any offer or demand
+   * - output register
+     - 1
+     - read stage valid or output valid
+   * - input payload, return payload, push write, bypass
+     - 4
+     - port valids, push lookup, pop meeting a write in its macro
+   * - macro clocks
+     - 12
+     - each bank's access, each stack macro's read and write
+
+Only the reset synchronizer, the input valid registers, the setting registers, the return valid and the slice enable
+run on the free clock, 26 flip-flops in all, so 99.7% of the flip-flops are behind clock gates. No SRAM enable or clock
+edge occurs while the slice enable is low, and the slice enable is low whenever no ray is resident and nothing is in
+flight.
+
+Resets
+------
+
+``rst_n`` passes through the slice's own ``npf_reset_sync``. Control flip-flops have a synchronous reset, and every gate
+enable is high while reset is asserted. ``line_valid`` and ``req_valid`` have the asynchronous clear. Data registers have
+no reset. The output data registers load zeros whenever the read stage is empty, in reset too.
+
+Rules decided in the slice
+--------------------------
+
+- A pop or a token targets its bank for the whole lookup cycle, so a buffer entry for that bank waits even when the
+  lookup does not read.
+- The write buffer forces its older entry out whenever both entries are valid and a return is in the input register,
+  also when that return will be dropped.
+- A delivery that takes its line from the return path removes it from the write buffer, so the line is never written.
+- A popped record is found by its popped bit alone, and its stack index is not used. A demand record is written with
+  index 0.
+- A prefetch is also allowed to take over a held line when the credits in use exceed a lowered limit. The number of
+  lines then does not grow.
+- A candidate, a demand and a view wait one cycle after any change of their ray.
+- After a slot returns to a bank, that bank's first-free register is computed again in the next cycle.
+
+Assertions
+----------
+
+The RTL asserts its own invariants: a record that is not popped lies below the top, at most one popped record a ray,
+at most one owner for a return, one owner for a slot and no owned slot on the free list, no stack row read and written
+in one cycle, one reader a stack macro, no bank read and written in one cycle, no write buffer overflow and no two
+buffer entries with one slot, a free slot at every allocation, at most one pending pop a ray, no pending table
+overflow, queue credits within their bounds, at most one grant, and every gate enable covering the changes behind it.
+
+Flip-flops
+----------
+
+.. list-table:: Flip-flops at ``LANES = 4``
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+   * - ray table (64 x 67)
+     - 4,288
+   * - line store (return input register 521, write buffer 1,059, forward register 512)
+     - 2,092
+   * - pending table
+     - 641
+   * - delivery (read stage 21, output register 583, timer 35)
+     - 639
+   * - scan lanes (4 x 81)
+     - 324
+   * - slots
+     - 297
+   * - issue
+     - 149
+   * - stack (push write register 74, bypass 64)
+     - 138
+   * - input registers and slice control
+     - 235
+   * - total
+     - 8,803
+
+At ``LANES = 2`` the total is 8,646. A lane costs little because the prefetch view is kept per ray, not per lane.
+
+Size and timing estimate
+------------------------
+
+A trial synthesis of the slice alone at SS with the RVT and SLVT libraries gave 53,100 cells at ``LANES = 4`` and
+51,300 at ``LANES = 2``, the macros included. The synthesis tool's layout estimate met 833 ps at four lanes with
+17% of the cells SLVT, and missed it by 66 ps at two lanes on the 32-way view mux of a two-macro lane. With RVT cells
+alone the four-lane slice missed by about 90 ps. The paths nearest the clock are the pop lookup into the records, the
+issue grant into the records and the first-free register. The SRAM timing is typical only, so these figures are
+estimates, and the slice has not been placed.

@@ -1,0 +1,237 @@
+module npf_slice_lane
+  import npf_slice_pkg::*;
+#(
+  parameter int LANE = 0,
+  parameter int LANES = 4
+) (
+  input  logic                               clk,
+  input  logic                               scan_en,
+  input  logic                               reset,
+  input  logic                               cfg_enable,
+  input  logic                               cfg_changed,
+
+  input  logic [RAYS-1:0]                    eligible,
+  input  logic [RAYS-1:0][2:0]               candidate_index,
+  input  logic [RAYS-1:0]                    touched,
+  input  logic [RAYS-1:0]                    has_credit,
+  input  logic [RAYS-1:0][1:0]               free_record,
+  input  logic [RAYS-1:0]                    held_valid,
+  input  logic [RAYS-1:0][1:0]               held_record,
+  input  logic [RAYS-1:0][2:0]               held_index,
+  input  logic [RAYS-1:0][RECORDS-1:0][5:0]  record_slot,
+
+  input  logic                               pop_valid,
+  input  logic [5:0]                         pop_ray,
+  input  logic                               push_valid,
+  input  logic [5:0]                         push_ray,
+  input  logic [3:0]                         pop_target,
+
+  input  logic [3:0][63:0]                   read_data,
+  input  logic                               granted,
+
+  output logic                               read,
+  output logic [5:0]                         read_ray,
+  output logic [2:0]                         read_index,
+
+  output logic                               offer,
+  output logic [5:0]                         offer_ray,
+  output logic [2:0]                         offer_index,
+  output logic [47:0]                        offer_address,
+  output logic                               offer_credit,
+  output logic [1:0]                         offer_free_record,
+  output logic                               offer_takeover,
+  output logic [1:0]                         offer_held_record,
+  output logic [5:0]                         offer_held_slot,
+  output logic                               busy
+);
+
+  // a lane serves one or two macros, its rays are interleaved by macro
+  localparam int MACROS = (LANE + LANES < 4) ? 2 : 1;
+  localparam int COUNT = 16 * MACROS;
+  localparam int WIDTH = (MACROS == 2) ? 5 : 4;
+
+  function automatic logic [5:0] member_ray(input int k);
+    int macro;
+    int group;
+    if (MACROS == 2) begin
+      macro = (k % 2 == 1) ? LANE + LANES : LANE;
+      group = k / 2;
+    end else begin
+      macro = LANE;
+      group = k;
+    end
+    return 6'(group * 4 + macro);
+  endfunction
+
+  logic [COUNT-1:0][5:0]   ray_of;
+  logic [COUNT-1:0]        member_eligible;
+  logic [COUNT-1:0]        member_touched;
+  logic [COUNT-1:0][2:0]   member_index;
+  logic [COUNT-1:0]        member_credit;
+  logic [COUNT-1:0][1:0]   member_free;
+  logic [COUNT-1:0]        member_held;
+  logic [COUNT-1:0][1:0]   member_held_record;
+  logic [COUNT-1:0][2:0]   member_held_index;
+  logic [COUNT-1:0][5:0]   member_held_slot;
+  logic [COUNT-1:0]        available;
+
+  logic                    lane_active;
+  logic                    lane_clk;
+  logic                    address_clk;
+
+  logic                    pick_valid;
+  logic [WIDTH-1:0]        pick;
+  logic [WIDTH-1:0]        pointer;
+  logic                    next_valid;
+  logic [WIDTH-1:0]        next_pick;
+  logic                    upper_found;
+  logic [WIDTH-1:0]        upper_pick;
+  logic [WIDTH-1:0]        lower_pick;
+  logic                    pick_live;
+  logic                    pick_update;
+
+  logic                    offer_valid;
+  logic [WIDTH-1:0]        offer_member;
+  logic                    offer_fresh;
+  logic                    offer_stale;
+  logic [47:0]             offer_address_q;
+  logic                    offer_hit_now;
+  logic                    offer_drop;
+  logic                    offer_leaving;
+  logic                    pick_hit_now;
+  logic [WIDTH-1:0]        view_member;
+  logic [2:0]              view_index;
+  logic                    view_fresh;
+
+  for (genvar k = 0; k < COUNT; k++) begin : g_member
+    assign ray_of[k] = member_ray(k);
+    assign member_eligible[k] = eligible[member_ray(k)];
+    assign member_touched[k] = touched[member_ray(k)];
+    assign member_index[k] = candidate_index[member_ray(k)];
+    assign member_credit[k] = has_credit[member_ray(k)];
+    assign member_free[k] = free_record[member_ray(k)];
+    assign member_held[k] = held_valid[member_ray(k)];
+    assign member_held_record[k] = held_record[member_ray(k)];
+    assign member_held_index[k] = held_index[member_ray(k)];
+    assign member_held_slot[k] = record_slot[member_ray(k)][held_record[member_ray(k)]];
+    assign available[k] = member_eligible[k] && !member_touched[k] && !cfg_changed && !(pick_valid && pick == WIDTH'(k)) && !(offer_valid && offer_member == WIDTH'(k));
+  end
+
+  // round robin over the lane's rays, chosen a cycle before the read
+  always_comb begin
+    upper_found = 1'b0;
+    upper_pick = '0;
+    lower_pick = '0;
+    next_valid = 1'b0;
+    for (int k = COUNT - 1; k >= 0; k--) begin
+      if (available[k]) begin
+        next_valid = 1'b1;
+        lower_pick = WIDTH'(k);
+        if (WIDTH'(k) > pointer) begin
+          upper_found = 1'b1;
+          upper_pick = WIDTH'(k);
+        end
+      end
+    end
+    next_pick = upper_found ? upper_pick : lower_pick;
+  end
+
+  // read when the pop leaves the macro free and the offer register is free
+  assign read_ray = ray_of[pick];
+  assign read_index = member_index[pick];
+  assign pick_live = pick_valid && member_eligible[pick] && !member_touched[pick] && !cfg_changed;
+  assign pick_hit_now = (pop_valid && pop_ray == read_ray) || (push_valid && push_ray == read_ray);
+  assign offer_ray = ray_of[offer_member];
+  assign offer_hit_now = (pop_valid && pop_ray == offer_ray) || (push_valid && push_ray == offer_ray);
+  assign offer_drop = offer_valid && (offer_stale || offer_hit_now || !cfg_enable);
+  assign offer_leaving = granted || offer_drop;
+  assign read = pick_live && !pop_target[read_ray[1:0]] && (!offer_valid || offer_leaving);
+  assign pick_update = !pick_valid || read || !pick_live;
+
+  // lane clock runs while it has a ray to scan or a candidate
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_active <= 1'b1;
+    end else begin
+      lane_active <= (|available) || pick_valid || offer_valid;
+    end
+  end
+
+  npf_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (lane_active),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+      pointer <= '0;
+      offer_valid <= 1'b0;
+    end else begin
+      if (pick_update) begin
+        pick_valid <= next_valid;
+      end
+      if (pick_update && next_valid) begin
+        pointer <= next_pick;
+      end
+      if (read) begin
+        offer_valid <= 1'b1;
+      end else if (offer_leaving) begin
+        offer_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (pick_update) begin
+      pick <= next_pick;
+    end
+    if (read) begin
+      offer_member <= pick;
+      offer_index <= read_index;
+      offer_fresh <= 1'b1;
+      offer_stale <= pick_hit_now;
+    end else begin
+      offer_fresh <= 1'b0;
+      offer_stale <= offer_stale || offer_hit_now;
+    end
+  end
+
+  // the macro holds the entry for one cycle only
+  npf_clock_gate u_address_gate (
+    .clk       (lane_clk),
+    .enable    (offer_fresh),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    offer_address_q <= offer_address;
+  end
+
+  assign offer_address = offer_fresh ? read_data[offer_ray[1:0]][63:16] : offer_address_q;
+
+  // The candidate's view of its ray is registered a cycle ahead. It holds for the issue cycle
+  // when the ray was not touched in either cycle.
+  assign view_member = read ? pick : offer_member;
+  assign view_index = read ? read_index : offer_index;
+
+  always_ff @(posedge lane_clk) begin
+    view_fresh <= !member_touched[view_member] && !cfg_changed;
+    offer_credit <= member_credit[view_member];
+    offer_free_record <= member_free[view_member];
+    offer_takeover <= member_held[view_member] && member_held_index[view_member] < view_index;
+    offer_held_record <= member_held_record[view_member];
+    offer_held_slot <= member_held_slot[view_member];
+  end
+
+  assign offer = offer_valid && view_fresh && !offer_stale && !offer_hit_now && cfg_enable && !member_touched[offer_member] && !cfg_changed;
+
+  assign busy = pick_valid || offer_valid;
+
+  assert property (@(posedge clk) disable iff (reset) !(granted && !offer));
+  assert property (@(posedge clk) disable iff (reset) !(pick_valid || offer_valid) || lane_active);
+
+endmodule

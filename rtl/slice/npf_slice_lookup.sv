@@ -1,0 +1,226 @@
+module npf_slice_lookup
+  import npf_slice_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               reset,
+
+  input  logic                               pop_valid,
+  input  logic [5:0]                         pop_ray,
+  input  logic [RAYS-1:0]                    pop_select,
+  input  logic                               push_valid,
+  input  logic [5:0]                         push_ray,
+  input  logic [RAYS-1:0]                    push_select,
+  input  logic                               replay_valid,
+
+  input  logic [RAYS-1:0][3:0]               depth,
+  input  logic [RAYS-1:0]                    outstanding,
+  input  logic [RAYS-1:0][RECORDS-1:0][1:0]  record_state,
+  input  logic [RAYS-1:0][RECORDS-1:0][2:0]  record_index,
+  input  logic [RAYS-1:0][RECORDS-1:0][5:0]  record_slot,
+  input  logic [RAYS-1:0][RECORDS-1:0]       record_popped,
+
+  input  logic                               rir_valid,
+  input  logic [1:0]                         rir_bank,
+  input  logic [5:0]                         rir_slot,
+  input  logic [1:0]                         buffer_valid,
+  input  logic [1:0][1:0]                    buffer_bank,
+  input  logic [1:0][5:0]                    buffer_slot,
+  input  logic [BANKS-1:0]                   bank_forced,
+
+  input  logic                               ready_any,
+  input  logic [5:0]                         ready_ray,
+  input  logic [5:0]                         ready_slot,
+
+  output logic                               pop_commit,
+  output logic                               pop_free,
+  output logic                               pop_mark,
+  output logic [1:0]                         pop_record,
+  output logic [2:0]                         pop_index,
+  output logic                               push_commit,
+  output logic [2:0]                         push_index,
+  output logic                               error_early,
+  output logic                               error_empty,
+  output logic                               error_full,
+
+  output logic [BANKS-1:0]                   bank_target,
+  output logic                               bank_read,
+  output logic [1:0]                         read_bank,
+  output logic [5:0]                         read_slot,
+  output logic                               forward,
+  output logic [2:0]                         forward_select,
+  output logic                               rir_consumed,
+  output logic [1:0]                         buffer_consumed,
+
+  output logic                               replay_deliver,
+  output logic                               release_valid,
+
+  output logic                               pend_alloc,
+  output logic [1:0]                         pend_state,
+  output logic [5:0]                         pend_slot,
+
+  output logic                               deliver,
+  output logic [5:0]                         deliver_ray,
+  output logic                               pend_credit
+);
+
+  logic [3:0]               pop_depth;
+  logic                     pop_outstanding;
+  logic [RECORDS-1:0][1:0]  pop_state;
+  logic [RECORDS-1:0][2:0]  pop_entry_index;
+  logic [RECORDS-1:0][5:0]  pop_slot;
+  logic [RECORDS-1:0]       pop_popped;
+  logic [1:0]               pop_bank;
+  logic [2:0]               pop_top;
+
+  logic [RECORDS-1:0]       match;
+  logic [RECORDS-1:0]       return_ready;
+  logic [RECORDS-1:0]       buffer_zero;
+  logic [RECORDS-1:0]       buffer_one;
+  logic                     found;
+  logic                     is_requested;
+  logic                     is_arrived;
+  logic                     is_held;
+  logic [5:0]               hit_slot;
+  logic [1:0]               hit_record;
+  logic                     via_return;
+  logic                     via_buffer_zero;
+  logic                     via_buffer_one;
+  logic                     pop_forward;
+  logic                     pop_read;
+  logic                     pop_hit;
+  logic                     pend_ready;
+  logic                     pend_wait;
+  logic                     pend_demand;
+
+  logic [3:0]               push_depth;
+  logic [3:0]               push_level;
+  logic                     same_ray;
+
+  logic                     replay_take;
+  logic [1:0]               replay_bank;
+  logic [1:0]               replay_buffer;
+  logic                     replay_forward;
+  logic                     replay_read;
+
+  // ray state of the pop and the push, selected one-hot
+  always_comb begin
+    pop_depth = '0;
+    pop_outstanding = 1'b0;
+    pop_state = '0;
+    pop_entry_index = '0;
+    pop_slot = '0;
+    pop_popped = '0;
+    push_depth = '0;
+    for (int r = 0; r < RAYS; r++) begin
+      pop_depth = pop_depth | (pop_select[r] ? depth[r] : 4'd0);
+      pop_outstanding = pop_outstanding || (pop_select[r] && outstanding[r]);
+      pop_state = pop_state | (pop_select[r] ? record_state[r] : '0);
+      pop_entry_index = pop_entry_index | (pop_select[r] ? record_index[r] : '0);
+      pop_slot = pop_slot | (pop_select[r] ? record_slot[r] : '0);
+      pop_popped = pop_popped | (pop_select[r] ? record_popped[r] : '0);
+      push_depth = push_depth | (push_select[r] ? depth[r] : 4'd0);
+    end
+  end
+
+  assign pop_bank = pop_ray[1:0];
+  assign pop_top = 3'(pop_depth - 4'd1);
+
+  // protocol errors, early pop first
+  assign error_early = pop_valid && pop_outstanding;
+  assign error_empty = pop_valid && !pop_outstanding && pop_depth == 4'd0;
+  assign pop_commit = pop_valid && !pop_outstanding && pop_depth != 4'd0;
+
+  // record of the top entry, compared per record to keep the slot mux off the path
+  always_comb begin
+    for (int j = 0; j < RECORDS; j++) begin
+      match[j] = pop_state[j] != REC_FREE && !pop_popped[j] && pop_entry_index[j] == pop_top;
+      return_ready[j] = pop_state[j] == REC_REQUESTED && rir_valid && rir_bank == pop_bank && rir_slot == pop_slot[j];
+      buffer_zero[j] = pop_state[j] == REC_ARRIVED && buffer_valid[0] && buffer_bank[0] == pop_bank && buffer_slot[0] == pop_slot[j];
+      buffer_one[j] = pop_state[j] == REC_ARRIVED && buffer_valid[1] && buffer_bank[1] == pop_bank && buffer_slot[1] == pop_slot[j];
+    end
+  end
+
+  always_comb begin
+    is_requested = 1'b0;
+    is_arrived = 1'b0;
+    is_held = 1'b0;
+    hit_slot = '0;
+    hit_record = '0;
+    for (int j = 0; j < RECORDS; j++) begin
+      is_requested = is_requested || (match[j] && pop_state[j] == REC_REQUESTED);
+      is_arrived = is_arrived || (match[j] && pop_state[j] == REC_ARRIVED);
+      is_held = is_held || (match[j] && pop_state[j] == REC_HELD);
+      hit_slot = hit_slot | (match[j] ? pop_slot[j] : 6'd0);
+      hit_record = hit_record | (match[j] ? 2'(j) : 2'd0);
+    end
+  end
+
+  assign found = |match;
+  assign via_return = |(match & return_ready);
+  assign via_buffer_zero = |(match & buffer_zero);
+  assign via_buffer_one = |(match & buffer_one);
+
+  // pop outcome
+  assign pop_forward = via_return || via_buffer_zero || via_buffer_one;
+  assign pop_read = is_held && !bank_forced[pop_bank];
+  assign pop_hit = pop_commit && (pop_forward || pop_read);
+  assign pend_ready = pop_commit && is_held && bank_forced[pop_bank];
+  assign pend_wait = pop_commit && is_requested && !via_return;
+  assign pend_demand = pop_commit && !found;
+
+  assign pop_free = pop_hit;
+  assign pop_mark = pend_ready || pend_wait;
+  assign pop_record = hit_record;
+  assign pop_index = pop_top;
+
+  // push after a same-cycle pop of the ray
+  assign same_ray = pop_commit && (|(pop_select & push_select));
+  assign push_level = push_depth - 4'(same_ray);
+  assign error_full = push_valid && push_level[3];
+  assign push_commit = push_valid && !push_level[3];
+  assign push_index = push_level[2:0];
+
+  // replay of the lowest ready pending entry
+  assign replay_take = replay_valid && ready_any;
+  assign replay_bank = ready_ray[1:0];
+  assign replay_buffer[0] = buffer_valid[0] && buffer_bank[0] == replay_bank && buffer_slot[0] == ready_slot;
+  assign replay_buffer[1] = buffer_valid[1] && buffer_bank[1] == replay_bank && buffer_slot[1] == ready_slot;
+  assign replay_forward = replay_take && (|replay_buffer);
+  assign replay_read = replay_take && !(|replay_buffer) && !bank_forced[replay_bank];
+  assign replay_deliver = replay_forward || replay_read;
+
+  // line store access
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_target[b] = (pop_valid && pop_bank == 2'(b)) || (replay_take && replay_bank == 2'(b));
+    end
+  end
+
+  assign bank_read = (pop_commit && pop_read) || replay_read;
+  assign read_bank = pop_valid ? pop_bank : replay_bank;
+  assign read_slot = pop_valid ? hit_slot : ready_slot;
+  assign forward = (pop_commit && pop_forward) || replay_forward;
+  assign forward_select[0] = pop_commit && via_return;
+  assign forward_select[1] = (pop_commit && via_buffer_zero) || (replay_take && replay_buffer[0]);
+  assign forward_select[2] = (pop_commit && via_buffer_one) || (replay_take && replay_buffer[1]);
+  assign rir_consumed = forward_select[0];
+  assign buffer_consumed = forward_select[2:1];
+  assign release_valid = pop_hit || replay_deliver;
+
+  // pending table entry for a pop without its line
+  assign pend_alloc = pend_ready || pend_wait || pend_demand;
+  assign pend_state = pend_ready ? PEND_READY : (pend_wait ? PEND_WAITING : PEND_DEMAND);
+  assign pend_slot = hit_slot;
+
+  assign deliver = pop_hit || replay_deliver;
+  assign deliver_ray = pop_valid ? pop_ray : ready_ray;
+  assign pend_credit = (pop_valid && !pend_alloc) || replay_deliver;
+
+  assert property (@(posedge clk) disable iff (reset) !(pop_valid && replay_valid));
+  assert property (@(posedge clk) disable iff (reset) !pop_valid || pop_select == RAYS'(1) << pop_ray);
+  assert property (@(posedge clk) disable iff (reset) !push_valid || push_select == RAYS'(1) << push_ray);
+  assert property (@(posedge clk) disable iff (reset) $onehot0(match));
+  assert property (@(posedge clk) disable iff (reset) !(pop_commit && is_arrived && !via_buffer_zero && !via_buffer_one));
+  assert property (@(posedge clk) disable iff (reset) $onehot0(forward_select));
+
+endmodule

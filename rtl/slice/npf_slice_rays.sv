@@ -1,0 +1,330 @@
+module npf_slice_rays
+  import npf_slice_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               scan_en,
+  input  logic                               reset,
+
+  input  logic                               cfg_enable,
+  input  logic [2:0]                         cfg_credit_limit,
+  input  logic [3:0]                         cfg_scan_distance,
+  input  logic                               cfg_changed,
+
+  input  logic                               pop_probe,
+  input  logic                               pop_commit,
+  input  logic [RAYS-1:0]                    pop_select,
+  input  logic                               pop_free,
+  input  logic                               pop_mark,
+  input  logic [1:0]                         pop_record,
+  input  logic                               push_probe,
+  input  logic                               push_commit,
+  input  logic [RAYS-1:0]                    push_select,
+  input  logic                               replay_probe,
+  input  logic                               replay_free,
+  input  logic [5:0]                         replay_ray,
+  input  logic [1:0]                         replay_record,
+
+  input  logic                               rir_valid,
+  input  logic [1:0]                         rir_bank,
+  input  logic [5:0]                         rir_slot,
+  input  logic                               rir_written,
+  output logic                               rir_match,
+  output logic [5:0]                         rir_ray,
+  output logic [1:0]                         rir_record,
+
+  input  logic [1:0]                         buffer_valid,
+  input  logic [1:0][5:0]                    buffer_ray,
+  input  logic [1:0][1:0]                    buffer_record,
+  input  logic [1:0]                         buffer_written,
+
+  input  logic [RAYS-1:0]                    issue_probe,
+  input  logic [RAYS-1:0]                    issue_hit,
+  input  logic [1:0]                         issue_record,
+  input  logic [2:0]                         issue_index,
+  input  logic [5:0]                         issue_slot,
+  input  logic                               issue_demand,
+
+  input  logic                               clear_valid,
+  input  logic [5:0]                         clear_ray,
+
+  output logic [RAYS-1:0][3:0]               depth,
+  output logic [RAYS-1:0]                    outstanding,
+  output logic [RAYS-1:0][RECORDS-1:0][1:0]  record_state,
+  output logic [RAYS-1:0][RECORDS-1:0][2:0]  record_index,
+  output logic [RAYS-1:0][RECORDS-1:0][5:0]  record_slot,
+  output logic [RAYS-1:0][RECORDS-1:0]       record_popped,
+
+  output logic [RAYS-1:0]                    touched,
+  output logic [RAYS-1:0]                    eligible,
+  output logic [RAYS-1:0][2:0]               candidate_index,
+  output logic [RAYS-1:0]                    has_credit,
+  output logic [RAYS-1:0][1:0]               free_record,
+  output logic [RAYS-1:0]                    held_valid,
+  output logic [RAYS-1:0][1:0]               held_record,
+  output logic [RAYS-1:0][2:0]               held_index,
+  output logic                               occupied
+);
+
+  logic [RAYS-1:0][RECORDS-1:0] rir_hits;
+  logic [RAYS-1:0]              changed;
+  logic [RAYS-1:0]              nonempty;
+
+  for (genvar r = 0; r < RAYS; r++) begin : g_ray
+    logic                         pop_here;
+    logic                         push_here;
+    logic                         replay_here;
+    logic                         issue_here;
+    logic                         clear_here;
+    logic                         buffer_here;
+    logic                         probe_here;
+    logic                         ray_enable;
+    logic                         ray_clk;
+
+    logic [3:0]                   depth_q;
+    logic                         outstanding_q;
+    logic [RECORDS-1:0][1:0]      state_q;
+    logic [RECORDS-1:0][2:0]      index_q;
+    logic [RECORDS-1:0][5:0]      slot_q;
+    logic [RECORDS-1:0]           popped_q;
+
+    logic [3:0]                   depth_next;
+    logic                         outstanding_next;
+    logic [RECORDS-1:0]           release_hit;
+    logic [RECORDS-1:0]           mark_hit;
+    logic [RECORDS-1:0]           allocate_hit;
+    logic [RECORDS-1:0]           written_hit;
+    logic [RECORDS-1:0]           return_hit;
+    logic [RECORDS-1:0][1:0]      state_next;
+    logic [RECORDS-1:0][2:0]      index_next;
+    logic [RECORDS-1:0][5:0]      slot_next;
+    logic [RECORDS-1:0]           popped_next;
+
+    logic [2:0]                   used;
+    logic [1:0]                   free_pick;
+    logic [7:0]                   covered;
+    logic [7:0]                   window;
+    logic [7:0]                   candidates;
+    logic [7:0]                   above_held;
+    logic signed [4:0]            window_low;
+    logic                         found;
+    logic [2:0]                   top_free;
+    logic [RECORDS-1:0]           held;
+    logic [RECORDS-1:0]           deepest;
+    logic                         held_any;
+    logic [1:0]                   held_pick;
+    logic [2:0]                   held_depth;
+    logic                         held_below;
+    logic                         credit;
+
+    logic                         eligible_q;
+    logic [2:0]                   candidate_q;
+    logic                         credit_q;
+    logic [1:0]                   free_q;
+    logic                         held_valid_q;
+    logic [1:0]                   held_record_q;
+    logic [2:0]                   held_index_q;
+    logic                         touched_q;
+
+    // events on this ray
+    assign pop_here = pop_commit && pop_select[r];
+    assign push_here = push_commit && push_select[r];
+    assign replay_here = replay_free && replay_ray == 6'(r);
+    assign issue_here = issue_hit[r];
+    assign clear_here = clear_valid && clear_ray == 6'(r);
+    assign buffer_here = (buffer_valid[0] && buffer_ray[0] == 6'(r)) || (buffer_valid[1] && buffer_ray[1] == 6'(r));
+
+    always_comb begin
+      for (int j = 0; j < RECORDS; j++) begin
+        release_hit[j] = (pop_here && pop_free && pop_record == 2'(j)) || (replay_here && replay_record == 2'(j));
+        mark_hit[j] = pop_here && pop_mark && pop_record == 2'(j);
+        allocate_hit[j] = issue_here && issue_record == 2'(j);
+        written_hit[j] = (buffer_written[0] && buffer_ray[0] == 6'(r) && buffer_record[0] == 2'(j)) || (buffer_written[1] && buffer_ray[1] == 6'(r) && buffer_record[1] == 2'(j));
+        return_hit[j] = rir_valid && rir_bank == 2'(r % BANKS) && state_q[j] == REC_REQUESTED && slot_q[j] == rir_slot;
+      end
+    end
+
+    // record next state, a delivery frees before anything else
+    always_comb begin
+      for (int j = 0; j < RECORDS; j++) begin
+        if (release_hit[j]) begin
+          state_next[j] = REC_FREE;
+        end else if (allocate_hit[j]) begin
+          state_next[j] = REC_REQUESTED;
+        end else if (return_hit[j]) begin
+          state_next[j] = rir_written ? REC_HELD : REC_ARRIVED;
+        end else if (written_hit[j]) begin
+          state_next[j] = REC_HELD;
+        end else begin
+          state_next[j] = state_q[j];
+        end
+        popped_next[j] = allocate_hit[j] ? issue_demand : (popped_q[j] || mark_hit[j]);
+        index_next[j] = allocate_hit[j] ? issue_index : index_q[j];
+        slot_next[j] = allocate_hit[j] ? issue_slot : slot_q[j];
+      end
+    end
+
+    assign depth_next = depth_q - 4'(pop_here) + 4'(push_here);
+    assign outstanding_next = !clear_here && (outstanding_q || pop_here);
+
+    // prefetch view of the ray, registered for the lanes and the issue stage
+    always_comb begin
+      used = '0;
+      free_pick = '0;
+      covered = '0;
+      found = 1'b0;
+      top_free = '0;
+      for (int j = RECORDS - 1; j >= 0; j--) begin
+        if (state_q[j] == REC_FREE) begin
+          free_pick = 2'(j);
+        end
+      end
+      for (int j = 0; j < RECORDS; j++) begin
+        if (state_q[j] != REC_FREE) begin
+          used = used + 3'd1;
+        end
+        if (state_q[j] != REC_FREE && !popped_q[j]) begin
+          covered[index_q[j]] = 1'b1;
+        end
+      end
+      window_low = $signed({1'b0, depth_q}) - $signed({1'b0, cfg_scan_distance});
+      for (int i = 0; i < 8; i++) begin
+        window[i] = 4'(i) < depth_q && $signed(5'(i)) >= window_low;
+      end
+      candidates = window & ~covered;
+      for (int i = 0; i < 8; i++) begin
+        if (candidates[i]) begin
+          top_free = 3'(i);
+        end
+      end
+      found = |candidates;
+    end
+
+    assign credit = used < cfg_credit_limit;
+
+    // deepest held line, by comparing the records in pairs rather than in a chain
+    always_comb begin
+      for (int j = 0; j < RECORDS; j++) begin
+        held[j] = state_q[j] == REC_HELD && !popped_q[j];
+      end
+      for (int j = 0; j < RECORDS; j++) begin
+        deepest[j] = held[j];
+        for (int k = 0; k < RECORDS; k++) begin
+          if (k < j) begin
+            deepest[j] = deepest[j] && !(held[k] && index_q[k] <= index_q[j]);
+          end
+          if (k > j) begin
+            deepest[j] = deepest[j] && !(held[k] && index_q[k] < index_q[j]);
+          end
+        end
+      end
+      held_pick = '0;
+      held_depth = '0;
+      above_held = '0;
+      for (int j = 0; j < RECORDS; j++) begin
+        held_pick = held_pick | (deepest[j] ? 2'(j) : 2'd0);
+        held_depth = held_depth | (deepest[j] ? index_q[j] : 3'd0);
+        for (int i = 0; i < 8; i++) begin
+          above_held[i] = above_held[i] || (held[j] && 3'(i) > index_q[j]);
+        end
+      end
+    end
+
+    // the top candidate lies above a held line exactly when some candidate does
+    assign held_below = |(candidates & above_held);
+
+    assign held_any = |held;
+
+    assign changed[r] = pop_here || push_here || (replay_probe && replay_ray == 6'(r)) || issue_here || (|return_hit) || (|written_hit);
+    // gate enable from early signals, a superset of the events that change the ray
+    assign probe_here = (pop_probe && pop_select[r]) || (push_probe && push_select[r]) || (replay_probe && replay_ray == 6'(r)) || issue_probe[r];
+    assign ray_enable = reset || cfg_changed || touched_q || probe_here || (|return_hit) || buffer_here || clear_here;
+
+    npf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (ray_enable),
+      .scan_en   (scan_en),
+      .gated_clk (ray_clk)
+    );
+
+    always_ff @(posedge ray_clk) begin
+      if (reset) begin
+        depth_q <= '0;
+        outstanding_q <= 1'b0;
+        state_q <= '0;
+      end else begin
+        depth_q <= depth_next;
+        outstanding_q <= outstanding_next;
+        state_q <= state_next;
+      end
+    end
+
+    always_ff @(posedge ray_clk) begin
+      index_q <= index_next;
+      slot_q <= slot_next;
+      popped_q <= popped_next;
+      eligible_q <= cfg_enable && found && (credit || held_below);
+      candidate_q <= top_free;
+      credit_q <= credit;
+      free_q <= free_pick;
+      held_valid_q <= held_any;
+      held_record_q <= held_pick;
+      held_index_q <= held_depth;
+    end
+
+    // view is one cycle behind the records after a change
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        touched_q <= 1'b0;
+      end else begin
+        touched_q <= changed[r];
+      end
+    end
+
+    assign depth[r] = depth_q;
+    assign outstanding[r] = outstanding_q;
+    assign record_state[r] = state_q;
+    assign record_index[r] = index_q;
+    assign record_slot[r] = slot_q;
+    assign record_popped[r] = popped_q;
+    assign touched[r] = touched_q;
+    assign eligible[r] = eligible_q;
+    assign candidate_index[r] = candidate_q;
+    assign has_credit[r] = credit_q;
+    assign free_record[r] = free_q;
+    assign held_valid[r] = held_valid_q;
+    assign held_record[r] = held_record_q;
+    assign held_index[r] = held_index_q;
+    assign rir_hits[r] = return_hit;
+    assign nonempty[r] = depth_q != 4'd0;
+
+    // live records stay below the top, one popped record at most
+    for (genvar j = 0; j < RECORDS; j++) begin : g_record
+      assert property (@(posedge clk) disable iff (reset) state_q[j] == REC_FREE || popped_q[j] || 4'(index_q[j]) < depth_q);
+    end
+    assert property (@(posedge clk) disable iff (reset) $countones(popped_q & {state_q[3] != REC_FREE, state_q[2] != REC_FREE, state_q[1] != REC_FREE, state_q[0] != REC_FREE}) <= 1);
+    assert property (@(posedge clk) disable iff (reset) depth_q <= 4'd8);
+    assert property (@(posedge clk) disable iff (reset) !(clear_here && pop_here));
+    assert property (@(posedge clk) disable iff (reset) $onehot0(deepest));
+    assert property (@(posedge clk) disable iff (reset) held_any == (|deepest));
+    assert property (@(posedge clk) disable iff (reset) !changed[r] || ray_enable);
+  end
+
+  // owner of the slot in the return input register
+  always_comb begin
+    rir_match = 1'b0;
+    rir_ray = '0;
+    rir_record = '0;
+    for (int r = 0; r < RAYS; r++) begin
+      for (int j = 0; j < RECORDS; j++) begin
+        rir_match = rir_match || rir_hits[r][j];
+        rir_ray = rir_ray | (rir_hits[r][j] ? 6'(r) : 6'd0);
+        rir_record = rir_record | (rir_hits[r][j] ? 2'(j) : 2'd0);
+      end
+    end
+  end
+
+  assign occupied = |nonempty;
+
+  assert property (@(posedge clk) disable iff (reset) $onehot0(rir_hits));
+
+endmodule
