@@ -28,3 +28,8 @@ source $constraints/npf_east.sdc
 source $constraints/npf_north.sdc
 source $constraints/npf_test.sdc
 source $constraints/npf_crossings.sdc
+
+# scan outputs
+# They are read only while shifting at 100 MHz, which shift mode times, so no functional
+# clock edge captures them outside.
+set_false_path -to [get_ports scan_out*]

@@ -33,3 +33,8 @@ set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency [expr {$north_budget + 833}] -from [get_ports reg_rst_n]
 # no hold check on a reset that has no fixed phase to either clock
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# scan outputs
+# They are read only while shifting at 100 MHz, which shift mode times, so no functional
+# clock edge captures them outside.
+set_false_path -to [get_ports scan_out*]

@@ -14,3 +14,8 @@ source /opt/signoff/sdc.tcl
 
 set spine_budget 500
 source $constraints/npf_slice_spine.sdc
+
+# scan outputs
+# They are read only while shifting at 100 MHz, which shift mode times, so no functional
+# clock edge captures them outside.
+set_false_path -to [get_ports scan_out*]

@@ -18,7 +18,13 @@ module npf_reset_sync (
     end
   end
 
-  // scan controls the reset straight from the pin
-  assign rst_sync_n = test_mode ? rst_n : hold_n;
+  // Scan takes the reset straight from the pin. The bypass is one kept cell, so that case
+  // analysis on test_mode cuts the pin's path into the synchronous resets in functional mode.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B  (hold_n),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
