@@ -1,0 +1,237 @@
+Floorplan
+=========
+
+The block is laid out in two levels. Six copies of the hardened slice ``npf_slice`` stand
+in three columns and two rows, and the top ``npf`` holds the spine between the rows and a
+strip along the north edge. Every slice carries its bus pins on its south edge, so the
+north row is placed R0 and the south row MX and both face the spine. The sizes below come
+from ``flow/outline.tcl``, which both levels' configurations call, and the scripts find
+every macro, port and slice by query.
+
+.. image:: images/npf_placed.png
+   :width: 100%
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The slice is sized so that cells, taps and macros fill 62% of its core, the way sign-off
+counts utilization. The twelve macros take 13,572.4 um2 (8 x 33.25 x 46.8 um and
+4 x 8.36 x 33.6 um). The cell area is the placed and repaired area with taps, because
+scan, port buffers and timing repair add 25 to 40% to the synthesized area.
+
+The slice's aspect is not free. Three slices and two plain channels across must equal
+twice the height of two slices, the spine and the north strip, which holds the block at
+2:1::
+
+   3 W + 2 c = 2 (2 H + spine + north strip)
+
+With the core area ``A = W H`` this gives a quadratic in ``H``. Heights snap to two rows
+(0.54 um), so that both edges of a slice end on the same rail in R0 and MX, and widths to
+0.432 um (sites of 0.054 um and M5 tracks of 0.048 um). Of the two grid heights next to the
+exact one, the one nearer 62% is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cell area used (um2)
+     - Outline (um)
+     - Utilization measured
+   * - slice-r01
+     - 8,400, estimated from 6,474 synthesized x 1.3
+     - 248.400 x 142.560
+     - 62.10% placed, 61.23% after setup repair (8,110.4 um2)
+   * - slice-r02 to slice-r04
+     - 8,110, measured in slice-r01
+     - 247.536 x 141.480
+     - 62.34%, 62.81%, 62.99% (slice-r04: 8,488.2 um2)
+
+The figure of slice-r04 would give 248.832 x 142.560 um at 62.2%. The outline is derived
+once more from the final netlist and frozen with the RTL.
+
+Line macros
+~~~~~~~~~~~
+
+A line macro has all 521 signal pins on one 46.8 um edge on M4 and blocks M1 to M4. The
+eight of them stand in four columns of two against the south edge, so that their pin
+edges run north from the spine edge. From west to east the columns are MY, R0, MY and R0:
+the first two face each other across channel 0, the middle two stand back to back, and
+the last two face each other across channel 1. Channel 0 faces the low halves of all four
+banks and channel 1 the high halves, so each bit of a line enters (``rsp_data``) and leaves
+(``line_data``) the slice through a single channel, where its write buffer, read register
+and hold buffers sit. The lower macro of a column stands on the core edge and the upper
+one at 47.52 um, the first origin above it on the 2.16 um grid of rows and M4 tracks, so
+every macro pin lies on an M4 track.
+
+Each channel must hold a facing pair of stack macros at its north end with a row of at
+least 14 um between them, because a shorter row piece beside a macro gets no tap:
+2 x 8.36 + 2 x 1.08 (row halo) + 14 = 32.88 um, 33.264 um on the width grid. The two side
+spans take the rest of the width, 23.76 um each in slice-r04. The line macros then cover
+133 um of the 247.5 um south edge.
+
+Stack macros
+~~~~~~~~~~~~
+
+The four stack macros stand against the north edge at the far ends of the two channels,
+MY and R0 in turn, so that each pair's pins face each other over its lanes. Their origin
+goes down to the next M4 track, which leaves a strip lower than one row above them. They
+stand beside the line columns, never above them, because 93.6 + 33.6 um leaves too little
+height over a column for rows.
+
+Keep-outs
+~~~~~~~~~
+
+Rows keep 1.08 um from every macro. Each channel mouth carries a soft placement blockage,
+5.4 um deep, because its 512 pins turn north there and need the vertical tracks; the port
+buffers stand just behind it. The blockage clears the end caps, which the detailed placer
+otherwise counts as placed outside rows.
+
+Pins
+~~~~
+
+All 1,279 signal pins are on the south edge, on M3 and M5, each pin on every second track
+of its layer so that neighbours keep a free track for their first via. M5 pins avoid the
+M5 supply straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - Ports
+   * - West span
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``, ``cfg_*``,
+       error pulses, ``rsp_dropped``, ``resident``, ``req_*``, credits, ``rsp_valid``,
+       ``rsp_tag``, ``clk``
+   * - Mouth of channel 0
+     - ``rsp_data[255:0]`` and ``line_data[255:0]``, interleaved
+   * - Mouth of channel 1
+     - ``rsp_data[511:256]`` and ``line_data[511:256]``, interleaved
+   * - East span
+     - ``wake``, ``push_*``, ``pop_*``, ``replay_*``, ``pend_credit``, ``line_valid``,
+       ``line_ray``, ``line_entry``
+
+Requests and returns sit at the west end because the request queues and the return
+register are at the block's west end; pushes, pops and delivery sit at the east end,
+next to the traversal unit.
+
+Power grid
+~~~~~~~~~~
+
+The slice's grid uses M1 to M6. M1 and M2 follow the rows, M5 straps (0.12 um, VDD and
+VSS pairs every 5.4 um) cross the macros' M4 supply stripes, which a macro grid joins
+with M4 to M5 vias, and M6 straps (0.288 um, pairs every 5.4 um) are the slice's supply
+pins for the top. IR drop of the slice has not been analysed yet.
+
+Scan
+~~~~
+
+After the floorplan every DFFHQN flop is replaced by the SDFH of the same drive and Vt,
+which also has only QN, so every chain stage inverts. The four flops with an asynchronous
+reset (the reset synchronizer) stay out. After the first global placement the flops are
+split into eight strips by x; each chain runs north through its strip's west half and
+south through its east half in 2.16 um bands, so it starts and ends at the south edge near
+the scan ports. The chains are listed in ``scan_chains.txt`` of the build folder for the
+scan shift simulation. ``scan_en`` is buffered by the placement's design repair.
+
+Block
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - Die
+     - 765.936 x 382.860 (ratio 2.001)
+     - core equal to the die
+   * - Slices
+     - 247.536 x 141.480 each
+     - ``u_slice_0``/``1`` west, ``2``/``3`` middle, ``4``/``5`` east; even numbers in
+       the north row (R0), odd in the south row (MX)
+   * - Plain channels
+     - 11.664 wide, two
+     - routing only
+   * - Spine
+     - 79.92 high, full width
+     - request queues, return path, dispatch, delivery, east ingress, configuration
+   * - North strip
+     - 19.98 high, full width
+     - register port front end
+
+Spine height
+~~~~~~~~~~~~
+
+The top routes over the slices on M7 alone, which is vertical, so every horizontal wire
+of the block runs in the spine. Its busiest cut carries about 1,500 wires: the return
+(525), line delivery (587), the request queues west of the middle column (6 x 60) and
+dispatch (150). M4 offers 20.8 tracks per um and M6 15.6, and the M6 supply straps take
+14% of M6, so the two layers give about 34 tracks per um. At 80 um the spine has about
+2,700 tracks, and the 1,500 wires take 55% of them, which leaves the rest for the spine's
+own logic and its pin access. The height snaps to 79.92 um, 148 steps of two rows.
+
+Channels
+~~~~~~~~
+
+A plain channel carries the north strip's wires to the spine: the clock, about 80
+register port and configuration wires and the scan ports of its column. On M3, M5 and M7
+11.664 um give some 750 vertical tracks, several times that. The channel is 27 steps of
+the 0.432 um width grid, the largest under 12 um. Rows keep half a channel from each
+slice, so no row, tap or cell stands in a channel.
+
+Pins
+~~~~
+
+The node cache pins (``nc_*``) are on the west edge and the traversal unit pins
+(``tu_*``) on the east edge, on M4 and M6, all within the spine's height, because no
+horizontal wire can cross a slice. The clock enters on the north edge over the west
+channel and runs down it to the spine. Each column's slice scan ports sit on the north
+edge over that column, and the register port, ``rst_n``, ``scan_en``, ``test_mode`` and
+the top's own chains (48 to 55) over the middle column.
+
+Power grid
+~~~~~~~~~~
+
+The top's rows have M1 and M2 rails and M5 and M6 straps as in the slice. M7 straps
+(0.544 um, pairs every 10.8 um) run over the whole block and join each slice's M6 pins
+through a macro grid, with V6 cuts at least 45 nm apart. M8 and M9 straps (1.6 um) run in
+VDD and VSS pairs 8 um apart under each row and column of the 50 um bump array, so that a
+bump's pad lands on the strap of its own net wherever it falls in the checkerboard.
+
+Placement results
+-----------------
+
+Timing is at placement, with ideal clocks, placement parasitics, 5% OCV, 25 ps setup
+uncertainty, the SRAMs' 10% derate, scan flops and clock gates, in the functional mode;
+setup is worst at the slow corner and hold at the fast one. The SRAM views are typical
+only, so these figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Utilization
+   * - ``npf_slice``, slice-r04
+     - -89.0 (register to register -78.8)
+     - -31.0
+     - 4.8
+     - 62.99%
+   * - ``npf``, top-r04 on views of slice-r04
+     - -148.9 (functional data -69.1)
+     - -4.5
+     - 4.7
+     - 72.91% (slices counted as macros)
+
+The target of -42 ps is missed at both levels. In the slice the worst paths start at
+``rst_n``, whose 500 ps input budget also applies to its test-mode bypass into the
+synchronous resets, and the worst register paths are the 64-slot find-first of
+``u_slots``, the ray eligibility of ``u_rays`` and the request address of ``u_issue``,
+each some 20 gates deep. At the top the worst paths are scan outputs, which the
+functional constraints give an output delay, the reset from the top's synchronizer to
+the slices, and the dispatch and delivery wires across the spine to the west column.

@@ -1,0 +1,59 @@
+export DESIGN_NAME = npf
+export DESIGN_NICKNAME = npf
+export PLATFORM = asap7
+
+TOP_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+
+-include $(PROJECT_DIR)/tools/tools.mk
+
+# netlist, constraints and the placed slice's views
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/npf/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/npf_func.sdc
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/npf_slice/views
+
+# libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(SLICE_VIEWS)/npf_slice.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLICE_VIEWS)/npf_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/npf_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/npf_slice_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin. The platform sets this list with '=', so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/../dont_use.tcl
+export DIE_AREA := $(shell tclsh $(TOP_DIR)/../outline.tcl top die)
+export CORE_AREA := $(DIE_AREA)
+# Half a plain channel beside each slice, so that no row, tap or cell is left in a channel.
+export MACRO_ROWS_HALO_X = 5.832
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/slices.tcl
+export PDN_TCL = $(TOP_DIR)/grid.tcl
+export POST_PDN_TCL = $(TOP_DIR)/pins.tcl
+
+# scan: flops swapped after the floorplan, chains stitched after global placement
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/../scan/insert.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/../scan/stitch.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/../place_repair.tcl
+
+# routing: M7 alone over the slices, M8 and M9 for the grid
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+export NUM_CORES ?= 8

@@ -1,0 +1,56 @@
+export DESIGN_NAME = npf_slice
+export DESIGN_NICKNAME = npf_slice
+export PLATFORM = asap7
+
+SLICE_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(SLICE_DIR)/../..)
+
+-include $(PROJECT_DIR)/tools/tools.mk
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/npf_slice/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/npf_slice_func.sdc
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+# libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin. The platform sets this list with '=', so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/../dont_use.tcl
+export DIE_AREA := $(shell tclsh $(SLICE_DIR)/../outline.tcl slice die)
+export CORE_AREA := $(DIE_AREA)
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
+export PDN_TCL = $(SLICE_DIR)/grid.tcl
+export POST_PDN_TCL = $(SLICE_DIR)/pins.tcl
+
+# scan: flops swapped after the floorplan, chains stitched after global placement
+export POST_FLOORPLAN_TCL = $(SLICE_DIR)/../scan/insert.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/../scan/stitch.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/../place_repair.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+export NUM_CORES ?= 8

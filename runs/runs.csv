@@ -1,0 +1,10 @@
+run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,core area um2,utilization %
+slice-r01,npf_slice,placement,-239.2,-369124.3,6.3,,,35411.9,62.10
+slice-r01-repair,npf_slice,placement with setup repair,-82.0,-41816.2,5.0,,,35411.9,61.23
+slice-r02,npf_slice,placement with setup repair,-108.7,-61967.9,-8.1,,,35021.4,62.34
+slice-r03,npf_slice,placement with setup repair,-139.8,-97720.3,6.2,,,35021.4,62.81
+slice-r04,npf_slice,placement with setup repair,-89.0,-31015.5,4.8,,,35021.4,62.99
+top-r01,npf,placement with setup repair,-315.6,-15988.4,-1.5,,,293246.3,72.93
+top-r02,npf,placement with setup repair,-404.4,-12871.2,0.1,,,293246.3,72.91
+top-r03,npf,placement with setup repair,-148.9,-4521.9,4.7,,,293246.3,72.91
+top-r04,npf,placement with setup repair,-148.9,-4521.9,4.7,,,293246.3,72.91
