@@ -4,8 +4,9 @@ Brownsea-NPF top level
 The top level ``npf`` joins the six slice partitions to the ports. It holds the return pipeline from the node cache, the
 request queues and arbiter in front of the node cache, the east ingress with its replay tokens, the dispatch and
 delivery stages along the spine, the register port and the configuration registers. It keeps no ray state of its own.
-Every port except ``nc_req_ready`` is registered next to its pin, and every long crossing of the spine has one register
-stage, so that a wire across the whole die has most of a cycle to itself.
+Every port except ``nc_req_ready`` is registered next to its pin, with at most a slice decode in front of the register,
+and every long crossing of the spine has one register stage. A path that crosses the spine carries no more logic than
+an OR of flip-flops or of slice outputs, so that a wire across the whole die has most of a cycle to itself.
 
 Cycle numbers follow the convention of the Brownsea-NPF interface specification: a transfer in cycle k is taken at the
 edge that ends cycle k, and a register loaded in cycle k holds its new value in cycle k+1.
@@ -24,18 +25,18 @@ Units
      - Gated
    * - ``npf_reset_control``
      - spine
-     - ``rst_n`` synchronizer and the four-cycle start-up count
-     - 6
+     - ``rst_n`` synchronizer, registered reset copies and start-up counts
+     - 20
      - 0
    * - ``npf_return_path``
      - west, middle
-     - return pin register, spine stage, slice decode and wake, drop of slice numbers 6 and 7
-     - 1,051
-     - 1,043
+     - slice decode and return pin register, spine stage, drop of slice numbers 6 and 7
+     - 1,055
+     - 1,040
    * - ``npf_request_queue`` (6)
      - spine, west
      - spine stage from the slice, two-entry demand and four-entry prefetch queue, credit pulses
-     - 2,442
+     - 2,448
      - 2,358
    * - ``npf_request_arbiter``
      - west
@@ -45,16 +46,16 @@ Units
    * - ``npf_request_buffer``
      - west
      - two-entry output buffer driving ``nc_req_*``
-     - 120
+     - 121
      - 118
    * - ``npf_east_ingress``
      - east
-     - push and pop pin registers, replay tokens, pending-entry counters, port readies
-     - 151
-     - 85
+     - slice decode and push and pop pin registers, replay tokens, pending-entry counters, port readies
+     - 162
+     - 76
    * - ``npf_dispatch``
      - middle
-     - slice decode, dispatch register, wake
+     - dispatch register, wake
      - 94
      - 76
    * - ``npf_delivery``
@@ -83,7 +84,7 @@ Units
      - 2
      - 0
 
-The top has 5,215 flip-flops, of which 4,987 (95.6%) are behind clock gates. Synthesis removes the upper 16 bits of
+The top has 5,251 flip-flops, of which 4,975 (94.7%) are behind clock gates. Synthesis removes the upper 16 bits of
 the two read data registers, which are constant. ``npf_request_fifo`` is the queue used twice by each request queue,
 and ``npf_round_robin`` the rotating priority used by the arbiter and by the replay tokens.
 
@@ -103,11 +104,11 @@ placed in the middle of the spine, and the 512-bit line path has no padding.
      - Notes
    * - k
      - pins
-     - ``tu_pop_valid`` and ``tu_pop_ready`` high
+     - ``tu_pop_valid`` and ``tu_pop_ready`` high, slice decoded from ``ray[8:6]`` in front of the ingress register
    * - k+1
      - east ingress register
-     - Slice decoded from ``ray[8:6]``. The slice's ``wake`` is high, and its pending-entry counter is charged at the
-       end of the cycle.
+     - Holds the one-hot slice select and the slice's wake. The slice's ``wake`` is high, and its pending-entry counter
+       is charged at the end of the cycle.
    * - k+2
      - dispatch register
      - Drives the slice's ``pop_valid`` and ``pop_ray``.
@@ -131,9 +132,11 @@ Ray numbers 384 to 511 decode to no slice and are lost. The delivery merge has n
 is taken a cycle and every slice has the same latency, at most one slice is valid in a cycle, and an assertion in
 ``npf_delivery`` checks it.
 
-The merge register and the east output register stay clocked for one cycle after their last valid line and during
-reset. They then load the zeros that the slices drive, so the line outputs are zero whenever ``tu_line_valid`` is low.
-This relies on every slice driving zeros on ``line_*`` while its ``line_valid`` is low, in reset too.
+The merge register and the east output register stay clocked for one cycle after their last valid line and while
+their reset copy is asserted. They then load the zeros that the slices drive, so the line outputs are zero whenever
+``tu_line_valid`` is low, except in the first cycles of a reset, when ``tu_line_valid`` has already been cleared and the
+registers are emptied over the next edges. This relies on every slice driving zeros on ``line_*`` while its
+``line_valid`` is low, in reset too.
 
 Replay tokens
 ~~~~~~~~~~~~~
@@ -153,15 +156,16 @@ entry, which is harmless but costs a pop cycle.
 Pending-entry flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingress keeps a counter of free pending-table entries for each slice, 8 at reset. It is lowered at the end of
-cycle k+1 for every pop dispatched to the slice and raised one cycle after each ``pend_credit`` pulse is sampled. In
-cycle c the ready for cycle c+1 is computed from the counter value after cycle c's changes. Two pops are not yet
-counted then, the one that may be taken in cycle c (when ``tu_pop_ready`` is high) and the one that may be taken in
-cycle c+1, whose slice is not yet known. ``tu_pop_ready`` is therefore loaded high only when every slice's next
-counter value is at least 1 + ``tu_pop_ready``, no token is chosen and the ports are open. A pop that finds its
-line returns its entry at the slice lookup (cycle k+3), the pulse is sampled in k+4 and the counter is raised at the end
-of k+5, so each such pop holds an entry for four cycles. With one pop a cycle to a single slice the counter settles at
-4, and the port is never held off by pops that find their lines.
+The ingress keeps a counter of free pending-table entries for each slice, 8 at reset. It is lowered at the end of cycle
+k+1 for every pop dispatched to the slice and raised one cycle after each ``pend_credit`` pulse is sampled. In cycle c
+the ready for cycle c+1 is computed from the counter value after cycle c's changes. Two pops are not yet counted then,
+the one that may be taken in cycle c (when ``tu_pop_ready`` is high) and the one that may be taken in cycle c+1, whose
+slice is not yet known. ``tu_pop_ready`` is therefore loaded high only when every slice's next counter value is at least
+1 + ``tu_pop_ready``, no token is chosen and the ports are open. The counter is compared with the number it must reach,
+1 + ``tu_pop_ready`` + the dispatched pop - the sampled pulse, instead of being summed first. A pop that finds its line
+returns its entry at the slice lookup (cycle k+3), the pulse is sampled in k+4 and the counter is raised at the end of
+k+5, so each such pop holds an entry for four cycles. With one pop a cycle to a single slice the counter settles at 4,
+and the port is never held off by pops that find their lines.
 
 ``tu_push_ready`` is high in every cycle in which the ports are open.
 
@@ -177,10 +181,10 @@ Returns
      - Notes
    * - j
      - pins
-     - ``nc_rsp_valid`` high while the ports are open
+     - ``nc_rsp_valid`` high while the ports are open, slice decoded from ``tag[10:8]`` in front of the pin register
    * - j+1
      - return pin register (west edge)
-     - Slice decoded from ``tag[10:8]``, ``wake`` of that slice high.
+     - Holds the one-hot slice select, which is the ``wake`` of that slice, and the drop of slices 6 and 7.
    * - j+2
      - spine stage (middle)
      - Drives ``rsp_valid`` of that slice and the shared ``rsp_tag`` and ``rsp_data``. A return to slice 6 or 7 is
@@ -189,9 +193,10 @@ Returns
      - slice input register
      - Return taken by the slice.
 
-The ``wake`` of a slice is the OR of the return decode from the pin register and the push, pop and token decode from
-the ingress register. Both are a few gates behind a flip-flop, and both cross up to the whole width of the die to the
-slice's wake pin in one cycle. These are the longest wires of the top that carry logic.
+The ``wake`` of a slice is the OR of two flip-flops, the slice's select in the return pin register at the west end
+and its wake register in the east ingress, which holds the OR of the push, pop and token decodes. Either half can cross
+the whole width of the die to the slice's wake pin in one cycle, about 740 um and 300 ps at the slow corner, so the OR
+in the dispatch unit is the only gate on the way. These are the longest wires of the top that carry logic.
 
 Node requests
 -------------
@@ -210,7 +215,7 @@ Node requests
      - spine request stage
      - One for each slice, written into its demand or prefetch queue at the end of the cycle.
    * - i+2
-     - queue entry
+     - queue head register
      - Earliest grant.
    * - i+3
      - output buffer head
@@ -220,6 +225,11 @@ A slice holds 2 demand and 4 prefetch credits, one for each entry of its queues 
 request. The top returns a ``demand_credit`` or ``prefetch_credit`` pulse for every entry that leaves a queue, so a queue
 never overflows. An assertion in ``npf_request_fifo`` checks it.
 
+Each queue keeps its oldest entry in a head register of its own and the others in a ring behind it, so the arbiter
+takes the head's valid bit and data straight from flip-flops. A grant refills the head from the ring, or from the
+spine stage in the same cycle when the ring is empty. A request that arrives while the head is full is written into
+the ring even if the same cycle's grant lets it go to the head. It is then not counted.
+
 Arbitration
 ~~~~~~~~~~~
 
@@ -227,8 +237,11 @@ The arbiter grants at most one queue head a cycle, and only while the output buf
 granted before any prefetch head. Each class keeps its own round-robin pointer over the slices. A counter of demand
 grants made while some prefetch head waits is cleared by a prefetch grant and whenever no prefetch head waits. When it
 reaches 4, the next grant goes to a prefetch head, so a waiting prefetch head is passed over by at most four demand
-grants in a row. The granted head is selected by an AND-OR over the twelve heads, and the slice number is prepended to
-its 8-bit tag.
+grants in a row.
+
+The data of the granted head is selected in two steps. Each class's head is selected by that class's round-robin pick,
+which does not wait for the other class, the demand count or the buffer, and the class choice follows as a 2:1
+select. The slice number is prepended to the 8-bit tag. With no head valid the selected request is 0.
 
 Output buffer
 ~~~~~~~~~~~~~
@@ -257,7 +270,8 @@ The buffer has a head register, which drives ``nc_req_valid``, ``nc_req_addr`` a
      - the grant, which can only be made with the tail empty
 
 Because a grant is made only while at most one entry is occupied, the arbiter never depends on ``nc_req_ready``, and a
-request is neither sent twice nor lost. With ``nc_req_ready`` high the buffer passes one request a cycle.
+request is neither sent twice nor lost. With ``nc_req_ready`` high the buffer passes one request a cycle. A copy of the
+tail's valid bit steers the 59 data bits of the head, which keeps that load off the grant path.
 
 Register port
 -------------
@@ -338,15 +352,43 @@ Both resets are specified at 15 ns (3 ``reg_clk`` cycles, 18 ``clk`` cycles), wh
 Resets and start-up
 -------------------
 
-``rst_n`` passes one ``npf_reset_sync`` in ``clk``. Its output resets the top and is the ``rst_n`` of every slice,
-which synchronizes it once more, so the slices leave reset two cycles after the top. Control flip-flops use a
-synchronous reset from the synchronized reset. The port readies, ``nc_req_valid`` and ``tu_line_valid`` use its
-asynchronous clear, so the ports go quiet at once, and the handshake flip-flops use the asynchronous clear of their own
-domain's reset. Data registers have no reset.
+``rst_n`` passes one ``npf_reset_sync`` in ``clk``. Its output is the ``rst_n`` of every slice, which synchronizes it
+once more, so the slices leave reset two cycles after the synchronizer releases. The same output clears the port
+readies, ``nc_req_valid`` and ``tu_line_valid`` asynchronously, so the ports go quiet at once. The handshake flip-flops
+use the asynchronous clear of their own domain's reset. Data registers have no reset.
 
-A chain of four start-up flip-flops follows the release. ``tu_push_ready`` and ``tu_pop_ready`` rise at the fourth edge after the
-synchronizer's release, which is 6 or 7 edges after ``rst_n`` rises. Returns are taken from the same cycle on, and the
-arbiter grants only then. ``reg_rst_n`` passes its own ``npf_reset_sync`` in ``reg_clk``.
+Control flip-flops use a synchronous reset from a registered copy of the synchronizer's output. Each copy is one
+ordinary flip-flop placed in the region that it serves, so no synchronous reset has to cross the die and fan out in the
+same cycle. The copies assert and release one edge after the synchronizer. In the first edge of a reset the control
+flip-flops still run, but the ports are already closed, and what they load then is cleared at the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Copy
+     - Region
+     - Resets
+   * - ``rst_west_n``
+     - west end
+     - return pin register, arbiter, output buffer tail, west start-up count
+   * - ``rst_queue_n`` (6)
+     - west end
+     - one request queue each, with its spine stage
+   * - ``rst_middle_n``
+     - middle
+     - return spine stage, dispatch register, delivery merge register
+   * - ``rst_east_n``
+     - east end
+     - east ingress except the readies, gate of the east output register, east start-up count
+   * - ``rst_register_n``
+     - north, middle
+     - configuration registers, handshake resume count, register port start-up count
+
+Each region that opens a port counts the start-up from its own copy. ``tu_push_ready`` and ``tu_pop_ready`` rise at the
+fourth edge after the synchronizer's release, which is 6 or 7 edges after ``rst_n`` rises, and the slices have left
+reset two edges earlier. Returns are taken from the same cycle on, the arbiter grants only then, and the handshake is
+unblocked two edges later. ``reg_rst_n`` passes its own ``npf_reset_sync`` in ``reg_clk``.
 
 Configuration and status
 ------------------------
@@ -375,16 +417,19 @@ the pin registers.
      - Flip-flops
    * - return pin register (tag, data)
      - ``nc_rsp_valid``
-     - 523
+     - 520
    * - return spine stage (tag, data)
      - pin register valid
      - 520
    * - request spine stage, each slice
      - slice ``req_valid``
      - 6 x 57
-   * - request queue entry, each of 36
-     - write to that entry
-     - 36 x 56
+   * - request queue head, each of 12
+     - a grant of the head, or a request into an empty queue
+     - 12 x 56
+   * - request queue ring entry, each of 24
+     - a request written there while the head is full
+     - 24 x 56
    * - output buffer head
      - head empty or ``nc_req_ready``
      - 59
@@ -393,10 +438,10 @@ the pin registers.
      - 59
    * - push ingress register
      - ``tu_push_valid``
-     - 73
-   * - pop ingress register and token slice
-     - ``tu_pop_valid`` or a token
-     - 12
+     - 70
+   * - pop ingress register
+     - ``tu_pop_valid``
+     - 6
    * - dispatch push and pop data
      - ingress push valid, ingress pop valid
      - 76
@@ -416,7 +461,7 @@ the pin registers.
      - transfer start, acknowledge
      - 73
 
-Gates on registers with a synchronous reset are held open while the reset is asserted.
+Gates on registers with a synchronous reset are held open while their reset copy is asserted.
 
 Assertions
 ----------

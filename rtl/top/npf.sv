@@ -40,8 +40,14 @@ module npf (
 );
 
   logic              rst_sync_n;
-  logic              run_ahead;
-  logic              run;
+  logic              rst_west_n;
+  logic [5:0]        rst_queue_n;
+  logic              rst_middle_n;
+  logic              rst_east_n;
+  logic              rst_register_n;
+  logic              run_west;
+  logic              run_ahead_east;
+  logic              run_register;
   logic              reg_rst_sync_n;
 
   logic              request_toggle;
@@ -80,13 +86,14 @@ module npf (
   logic              room;
 
   logic              push_valid;
-  logic [8:0]        push_ray;
+  logic [5:0]        push_select;
+  logic [5:0]        push_ray;
   logic [63:0]       push_entry;
   logic              pop_valid;
-  logic [8:0]        pop_ray;
-  logic              replay_valid;
-  logic [2:0]        replay_slice;
-  logic [5:0]        pop_dispatch;
+  logic [5:0]        pop_select;
+  logic [5:0]        pop_ray;
+  logic [5:0]        replay_select;
+  logic [5:0]        east_wake;
   logic [5:0]        replay_request;
   logic [5:0]        pend_credit;
 
@@ -110,12 +117,18 @@ module npf (
 
   // resets
   npf_reset_control u_reset_control (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_sync_n),
-    .run_ahead  (run_ahead),
-    .run        (run)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .rst_sync_n     (rst_sync_n),
+    .rst_west_n     (rst_west_n),
+    .rst_queue_n    (rst_queue_n),
+    .rst_middle_n   (rst_middle_n),
+    .rst_east_n     (rst_east_n),
+    .rst_register_n (rst_register_n),
+    .run_west       (run_west),
+    .run_ahead_east (run_ahead_east),
+    .run_register   (run_register)
   );
 
   npf_reset_sync u_reg_reset_sync (
@@ -148,8 +161,9 @@ module npf (
   npf_reg_access u_reg_access (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .rst_register_n     (rst_register_n),
     .scan_en            (scan_en),
-    .run                (run),
+    .run                (run_register),
     .reg_rst_sync_n     (reg_rst_sync_n),
     .request_toggle     (request_toggle),
     .access             (access),
@@ -160,7 +174,7 @@ module npf (
 
   npf_config u_config (
     .clk           (clk),
-    .rst_sync_n    (rst_sync_n),
+    .rst_sync_n    (rst_register_n),
     .scan_en       (scan_en),
     .access        (access),
     .write         (hold_write),
@@ -180,9 +194,10 @@ module npf (
   // west edge: returns
   npf_return_path u_return_path (
     .clk          (clk),
-    .rst_sync_n   (rst_sync_n),
+    .rst_west_n   (rst_west_n),
+    .rst_middle_n (rst_middle_n),
     .scan_en      (scan_en),
-    .run          (run),
+    .run          (run_west),
     .nc_rsp_valid (nc_rsp_valid),
     .nc_rsp_tag   (nc_rsp_tag),
     .nc_rsp_data  (nc_rsp_data),
@@ -197,7 +212,7 @@ module npf (
   for (genvar s = 0; s < 6; s++) begin : g_request
     npf_request_queue u_request_queue (
       .clk             (clk),
-      .rst_sync_n      (rst_sync_n),
+      .rst_sync_n      (rst_queue_n[s]),
       .scan_en         (scan_en),
       .req_valid       (req_valid[s]),
       .req_demand      (req_demand[s]),
@@ -216,8 +231,8 @@ module npf (
 
   npf_request_arbiter u_request_arbiter (
     .clk            (clk),
-    .rst_sync_n     (rst_sync_n),
-    .run            (run),
+    .rst_sync_n     (rst_west_n),
+    .run            (run_west),
     .room           (room),
     .demand_valid   (demand_valid),
     .demand_head    (demand_head),
@@ -232,6 +247,7 @@ module npf (
   npf_request_buffer u_request_buffer (
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
+    .rst_west_n    (rst_west_n),
     .scan_en       (scan_en),
     .grant_valid   (grant_valid),
     .grant_request (grant_request),
@@ -246,8 +262,9 @@ module npf (
   npf_east_ingress u_east_ingress (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
+    .rst_east_n     (rst_east_n),
     .scan_en        (scan_en),
-    .run_ahead      (run_ahead),
+    .run_ahead      (run_ahead_east),
     .tu_push_valid  (tu_push_valid),
     .tu_push_ready  (tu_push_ready),
     .tu_push_ray    (tu_push_ray),
@@ -256,30 +273,32 @@ module npf (
     .tu_pop_ready   (tu_pop_ready),
     .tu_pop_ray     (tu_pop_ray),
     .push_valid     (push_valid),
+    .push_select    (push_select),
     .push_ray       (push_ray),
     .push_entry     (push_entry),
     .pop_valid      (pop_valid),
+    .pop_select     (pop_select),
     .pop_ray        (pop_ray),
-    .replay_valid   (replay_valid),
-    .replay_slice   (replay_slice),
-    .pop_dispatch   (pop_dispatch),
+    .replay_select  (replay_select),
+    .east_wake      (east_wake),
     .replay_request (replay_request),
     .pend_credit    (pend_credit)
   );
 
   npf_dispatch u_dispatch (
     .clk                (clk),
-    .rst_sync_n         (rst_sync_n),
+    .rst_sync_n         (rst_middle_n),
     .scan_en            (scan_en),
     .push_valid         (push_valid),
+    .push_select        (push_select),
     .push_ray           (push_ray),
     .push_entry         (push_entry),
     .pop_valid          (pop_valid),
+    .pop_select         (pop_select),
     .pop_ray            (pop_ray),
-    .replay_valid       (replay_valid),
-    .replay_slice       (replay_slice),
+    .replay_select      (replay_select),
+    .east_wake          (east_wake),
     .rsp_wake           (rsp_wake),
-    .pop_dispatch       (pop_dispatch),
     .wake               (wake),
     .slice_push_valid   (slice_push_valid),
     .slice_push_ray     (slice_push_ray),
@@ -293,6 +312,8 @@ module npf (
   npf_delivery u_delivery (
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
+    .rst_middle_n  (rst_middle_n),
+    .rst_east_n    (rst_east_n),
     .scan_en       (scan_en),
     .line_valid    (line_valid),
     .line_ray      (line_ray),

@@ -23,7 +23,9 @@ module npf_config (
   logic [2:0]  error_seen;
   logic [6:0]  drop_seen;
   logic [2:0]  drop_count;
-  logic [16:0] dropped_sum;
+  logic [3:0]  dropped_low;
+  logic [12:0] dropped_upper;
+  logic [15:0] dropped_next;
   logic [2:0]  status;
   logic [15:0] dropped_returns;
   logic        write_enable;
@@ -82,7 +84,20 @@ module npf_config (
     end
   end
 
-  assign dropped_sum = {1'b0, dropped_returns} + 17'(drop_count);
+  // The upper bits' increment and the saturation test are formed from the register alone, so the carry out of the
+  // low three bits is all that waits for the drop count.
+  assign dropped_low = {1'b0, dropped_returns[2:0]} + {1'b0, drop_count};
+  assign dropped_upper = dropped_returns[15:3] + 13'd1;
+
+  always_comb begin
+    if (!dropped_low[3]) begin
+      dropped_next = {dropped_returns[15:3], dropped_low[2:0]};
+    end else if (dropped_returns[15:3] == 13'h1FFF) begin
+      dropped_next = 16'hFFFF;
+    end else begin
+      dropped_next = {dropped_upper, dropped_low[2:0]};
+    end
+  end
 
   npf_clock_gate u_config_gate (
     .clk       (clk),
@@ -115,10 +130,8 @@ module npf_config (
       end
       if (write_dropped) begin
         dropped_returns <= 16'(drop_count);
-      end else if (dropped_sum[16]) begin
-        dropped_returns <= 16'hFFFF;
       end else begin
-        dropped_returns <= dropped_sum[15:0];
+        dropped_returns <= dropped_next;
       end
     end
   end

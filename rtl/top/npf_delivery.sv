@@ -1,6 +1,8 @@
 module npf_delivery (
   input  logic              clk,
   input  logic              rst_sync_n,
+  input  logic              rst_middle_n,
+  input  logic              rst_east_n,
   input  logic              scan_en,
 
   input  logic [5:0]        line_valid,
@@ -47,13 +49,13 @@ module npf_delivery (
   // spine delivery stage, kept open for one cycle after the last line and in reset to load the zeros
   npf_clock_gate u_merge_gate (
     .clk       (clk),
-    .enable    ((line_valid != 6'd0) || merge_valid || !rst_sync_n),
+    .enable    ((line_valid != 6'd0) || merge_valid || !rst_middle_n),
     .scan_en   (scan_en),
     .gated_clk (merge_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_middle_n) begin
       merge_valid <= 1'b0;
     end else begin
       merge_valid <= (line_valid != 6'd0);
@@ -69,7 +71,7 @@ module npf_delivery (
   // east output register
   npf_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (merge_valid || tu_line_valid || !rst_sync_n),
+    .enable    (merge_valid || tu_line_valid || !rst_east_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );

@@ -1,6 +1,7 @@
 module npf_east_ingress (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        rst_east_n,
   input  logic        scan_en,
   input  logic        run_ahead,
 
@@ -13,14 +14,15 @@ module npf_east_ingress (
   input  logic [8:0]  tu_pop_ray,
 
   output logic        push_valid,
-  output logic [8:0]  push_ray,
+  output logic [5:0]  push_select,
+  output logic [5:0]  push_ray,
   output logic [63:0] push_entry,
   output logic        pop_valid,
-  output logic [8:0]  pop_ray,
-  output logic        replay_valid,
-  output logic [2:0]  replay_slice,
+  output logic [5:0]  pop_select,
+  output logic [5:0]  pop_ray,
+  output logic [5:0]  replay_select,
+  output logic [5:0]  east_wake,
 
-  input  logic [5:0]  pop_dispatch,
   input  logic [5:0]  replay_request,
   input  logic [5:0]  pend_credit
 );
@@ -31,10 +33,15 @@ module npf_east_ingress (
 
   logic            push_clk;
   logic            pop_clk;
+  logic            push_taken;
+  logic            pop_taken;
+  logic [5:0]      push_decode;
+  logic [5:0]      pop_decode;
+  logic [5:0]      token_decode;
   logic [5:0]      replay_seen;
   logic [5:0]      credit_seen;
   logic [5:0][3:0] free_count;
-  logic [5:0][3:0] free_next;
+  logic [5:0][1:0] free_needed;
   logic [5:0][2:0] holdoff;
   logic [5:0]      eligible;
   logic [5:0]      token_pick;
@@ -42,8 +49,19 @@ module npf_east_ingress (
   logic [2:0]      token_last;
   logic            token_next;
   logic            token_valid;
-  logic [2:0]      token_slice;
   logic            credit_ok;
+
+  // slice decode ahead of the ingress register, rays 384 to 511 reach no slice
+  assign push_taken = tu_push_valid && tu_push_ready;
+  assign pop_taken = tu_pop_valid && tu_pop_ready;
+
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      push_decode[s] = push_taken && (tu_push_ray[8:6] == 3'(s));
+      pop_decode[s] = pop_taken && (tu_pop_ray[8:6] == 3'(s));
+      token_decode[s] = token_valid && (token_last == 3'(s));
+    end
+  end
 
   // ingress registers at the pins
   npf_clock_gate u_push_gate (
@@ -55,36 +73,41 @@ module npf_east_ingress (
 
   npf_clock_gate u_pop_gate (
     .clk       (clk),
-    .enable    (tu_pop_valid || token_valid),
+    .enable    (tu_pop_valid),
     .scan_en   (scan_en),
     .gated_clk (pop_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_east_n) begin
       push_valid <= 1'b0;
       pop_valid <= 1'b0;
-      replay_valid <= 1'b0;
+      push_select <= 6'd0;
+      pop_select <= 6'd0;
+      replay_select <= 6'd0;
+      east_wake <= 6'd0;
     end else begin
-      push_valid <= tu_push_valid && tu_push_ready;
-      pop_valid <= tu_pop_valid && tu_pop_ready;
-      replay_valid <= token_valid;
+      push_valid <= push_taken;
+      pop_valid <= pop_taken;
+      push_select <= push_decode;
+      pop_select <= pop_decode;
+      replay_select <= token_decode;
+      east_wake <= push_decode | pop_decode | token_decode;
     end
   end
 
   always_ff @(posedge push_clk) begin
-    push_ray <= tu_push_ray;
+    push_ray <= tu_push_ray[5:0];
     push_entry <= tu_push_entry;
   end
 
   always_ff @(posedge pop_clk) begin
-    pop_ray <= tu_pop_ray;
-    replay_slice <= token_slice;
+    pop_ray <= tu_pop_ray[5:0];
   end
 
   // samples of the slices' replay requests and pending credits
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_east_n) begin
       replay_seen <= 6'd0;
       credit_seen <= 6'd0;
     end else begin
@@ -94,25 +117,28 @@ module npf_east_ingress (
   end
 
   // free pending-table entries per slice
-  always_comb begin
-    for (int s = 0; s < 6; s++) begin
-      free_next[s] = free_count[s] - 4'(pop_dispatch[s]) + 4'(credit_seen[s]);
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_east_n) begin
       free_count <= {6{4'd8}};
     end else begin
-      free_count <= free_next;
+      for (int s = 0; s < 6; s++) begin
+        if (pop_select[s] && !credit_seen[s]) begin
+          free_count[s] <= free_count[s] - 4'd1;
+        end else if (credit_seen[s] && !pop_select[s]) begin
+          free_count[s] <= free_count[s] + 4'd1;
+        end
+      end
     end
   end
 
-  // a pop may be taken next cycle only if every slice can absorb it on top of the pop that may be taken this cycle
+  // A pop may be taken next cycle only if every slice can absorb it on top of the pop that may be taken this cycle,
+  // that is free_count - pop_select + credit_seen >= 1 + tu_pop_ready. The count is compared with the other three
+  // terms instead of being summed first.
   always_comb begin
     credit_ok = 1'b1;
     for (int s = 0; s < 6; s++) begin
-      if (free_next[s] < 4'd1 + 4'(tu_pop_ready)) begin
+      free_needed[s] = 2'(tu_pop_ready) + 2'(pop_select[s]) + 2'(!credit_seen[s]);
+      if (free_count[s] < 4'(free_needed[s])) begin
         credit_ok = 1'b0;
       end
     end
@@ -135,10 +161,9 @@ module npf_east_ingress (
   assign token_next = run_ahead && (eligible != 6'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_east_n) begin
       holdoff <= '0;
       token_valid <= 1'b0;
-      token_slice <= 3'd0;
       token_last <= 3'd5;
     end else begin
       for (int s = 0; s < 6; s++) begin
@@ -150,7 +175,6 @@ module npf_east_ingress (
       end
       token_valid <= token_next;
       if (token_next) begin
-        token_slice <= token_index;
         token_last <= token_index;
       end
     end

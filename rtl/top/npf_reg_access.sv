@@ -1,6 +1,7 @@
 module npf_reg_access (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        rst_register_n,
   input  logic        scan_en,
   input  logic        run,
   input  logic        reg_rst_sync_n,
@@ -34,7 +35,7 @@ module npf_reg_access (
   // the handshake stays cleared until two cycles after the ports open, so that at the minimum rst_n length the front
   // end has cleared its request toggle even when its synchronizer resolves an edge late
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_register_n) begin
       resume <= 2'd0;
     end else begin
       resume <= {resume[0], run};

@@ -1,6 +1,7 @@
 module npf_request_buffer (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        rst_west_n,
   input  logic        scan_en,
 
   input  logic        grant_valid,
@@ -16,6 +17,7 @@ module npf_request_buffer (
   logic        head_valid;
   logic [58:0] head;
   logic        tail_valid;
+  logic        tail_select;
   logic [58:0] tail;
   logic        advance;
   logic        head_clk;
@@ -35,13 +37,18 @@ module npf_request_buffer (
     end
   end
 
+  // tail_select is a copy of tail_valid that steers only the 59 bits of the head's data, which keeps that load off
+  // the grant path
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_west_n) begin
       tail_valid <= 1'b0;
+      tail_select <= 1'b0;
     end else if (advance) begin
       tail_valid <= tail_valid && grant_valid;
+      tail_select <= tail_valid && grant_valid;
     end else begin
       tail_valid <= tail_valid || grant_valid;
+      tail_select <= tail_valid || grant_valid;
     end
   end
 
@@ -60,7 +67,7 @@ module npf_request_buffer (
   );
 
   always_ff @(posedge head_clk) begin
-    head <= tail_valid ? tail : grant_request;
+    head <= tail_select ? tail : grant_request;
   end
 
   // a grant that goes straight to the head is written here too and left invalid

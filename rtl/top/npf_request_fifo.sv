@@ -12,37 +12,57 @@ module npf_request_fifo #(
   output logic [WIDTH-1:0] head_data
 );
 
-  localparam int POINTER = (DEPTH > 2) ? 2 : 1;
+  // The head has a register of its own, so the arbiter sees head_valid and head_data straight from flip-flops. The
+  // other DEPTH-1 entries form a ring behind it.
+  localparam int STORE = DEPTH - 1;
+  localparam int POINTER = (STORE > 2) ? 2 : 1;
 
   logic [POINTER-1:0] write_pointer;
   logic [POINTER-1:0] read_pointer;
   logic [POINTER:0]   count;
-  logic [WIDTH-1:0]   entry [DEPTH];
+  logic [WIDTH-1:0]   entry [STORE];
+  logic               stored;
+  logic               head_load;
+  logic               head_clk;
 
+  assign stored = (count != '0);
+
+  // The ring takes a push whenever the head is full. If the same cycle's pop lets the push go to the head instead,
+  // the written entry is not counted.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      head_valid <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        head_valid <= stored || push;
+      end else if (push) begin
+        head_valid <= 1'b1;
       end
-      count <= count + (POINTER+1)'(push) - (POINTER+1)'(pop);
+      if (push && head_valid && (stored || !pop)) begin
+        write_pointer <= (write_pointer == POINTER'(STORE - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop && stored) begin
+        read_pointer <= (read_pointer == POINTER'(STORE - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      if (push && head_valid && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && stored && !push) begin
+        count <= count - 1'b1;
+      end
     end
   end
 
-  // one clock gate per entry, opened by the write to it
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  // one clock gate per ring entry, opened by a push while the head is full
+  for (genvar i = 0; i < STORE; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] data;
 
     npf_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && (write_pointer == POINTER'(i))),
+      .enable    (push && head_valid && (write_pointer == POINTER'(i))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -54,12 +74,23 @@ module npf_request_fifo #(
     assign entry[i] = data;
   end
 
-  assign head_valid = (count != '0);
-  assign head_data = entry[read_pointer];
+  // head register, refilled from the ring while it holds entries and else from the push
+  assign head_load = pop || (push && !head_valid);
+
+  npf_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= stored ? entry[read_pointer] : push_data;
+  end
 
   // the slice's credits keep the queue from overflowing
   no_overflow : assert property (@(posedge clk) disable iff (!rst_sync_n)
-    !(push && !pop && (count == (POINTER+1)'(DEPTH))));
+    !(push && !pop && head_valid && (count == (POINTER+1)'(STORE))));
   no_underflow : assert property (@(posedge clk) disable iff (!rst_sync_n) !(pop && !head_valid));
 
 endmodule

@@ -1,6 +1,7 @@
 module npf_return_path (
   input  logic         clk,
-  input  logic         rst_sync_n,
+  input  logic         rst_west_n,
+  input  logic         rst_middle_n,
   input  logic         scan_en,
   input  logic         run,
 
@@ -16,11 +17,20 @@ module npf_return_path (
 );
 
   logic         capture_valid;
-  logic [10:0]  capture_tag;
+  logic [5:0]   capture_select;
+  logic         capture_drop;
+  logic [7:0]   capture_tag;
   logic [511:0] capture_data;
   logic         capture_clk;
   logic         spine_clk;
-  logic [5:0]   slice_select;
+  logic [5:0]   slice_decode;
+
+  // slice decode ahead of the west pin register, so that the wake leaves a flip-flop
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      slice_decode[s] = nc_rsp_valid && run && (nc_rsp_tag[10:8] == 3'(s));
+    end
+  end
 
   // west pin register
   npf_clock_gate u_capture_gate (
@@ -31,26 +41,23 @@ module npf_return_path (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_west_n) begin
       capture_valid <= 1'b0;
+      capture_select <= 6'd0;
+      capture_drop <= 1'b0;
     end else begin
       capture_valid <= nc_rsp_valid && run;
+      capture_select <= slice_decode;
+      capture_drop <= nc_rsp_valid && run && (nc_rsp_tag[10:9] == 2'b11);
     end
   end
 
   always_ff @(posedge capture_clk) begin
-    capture_tag <= nc_rsp_tag;
+    capture_tag <= nc_rsp_tag[7:0];
     capture_data <= nc_rsp_data;
   end
 
-  // slice decode, one stage ahead of the slice inputs
-  always_comb begin
-    for (int s = 0; s < 6; s++) begin
-      slice_select[s] = capture_valid && (capture_tag[10:8] == 3'(s));
-    end
-  end
-
-  assign rsp_wake = slice_select;
+  assign rsp_wake = capture_select;
 
   // spine stage
   npf_clock_gate u_spine_gate (
@@ -61,17 +68,17 @@ module npf_return_path (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_middle_n) begin
       rsp_valid <= 6'd0;
       rsp_dropped <= 1'b0;
     end else begin
-      rsp_valid <= slice_select;
-      rsp_dropped <= capture_valid && (capture_tag[10:9] == 2'b11);
+      rsp_valid <= capture_select;
+      rsp_dropped <= capture_drop;
     end
   end
 
   always_ff @(posedge spine_clk) begin
-    rsp_tag <= capture_tag[7:0];
+    rsp_tag <= capture_tag;
     rsp_data <= capture_data;
   end
 

@@ -7,7 +7,9 @@ module npf_round_robin (
 
   logic [5:0] after_last;
   logic [5:0] masked;
-  logic [5:0] candidates;
+  logic [5:0] masked_below;
+  logic [5:0] request_below;
+  logic       any_masked;
 
   // requests above the last winner go first, then the lowest of all
   always_comb begin
@@ -17,8 +19,21 @@ module npf_round_robin (
   end
 
   assign masked = request & after_last;
-  assign candidates = (masked != 6'd0) ? masked : request;
-  assign grant = candidates & (~candidates + 6'd1);
+  assign any_masked = (masked != 6'd0);
+
+  // the lowest request of each set is found before the choice between the sets
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      masked_below[i] = 1'b0;
+      request_below[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        masked_below[i] = masked_below[i] || masked[j];
+        request_below[i] = request_below[i] || request[j];
+      end
+    end
+  end
+
+  assign grant = any_masked ? (masked & ~masked_below) : (request & ~request_below);
 
   always_comb begin
     grant_index = 3'd0;
