@@ -77,13 +77,15 @@
     "top": "npf_tb",
     "files": [
       "tb/npf_tb_pkg.sv",
+      "sim/fakeram7_64x256.sv",
+      "sim/fakeregfile_128x64.sv",
       "tb/npf_model.sv",
       "tb/npf_node_cache.sv",
       "tb/npf_reg_driver.sv",
       "tb/npf_tb.sv"
     ],
     "inc": [
-      "tb"
+      "."
     ],
     "data": [],
     "seconds": 40,

@@ -64,13 +64,15 @@
       "rtl/top/npf_return_path.sv",
       "rtl/top/npf_round_robin.sv",
       "tb/npf_tb_pkg.sv",
+      "sim/fakeram7_64x256.sv",
+      "sim/fakeregfile_128x64.sv",
       "tb/npf_model.sv",
       "tb/npf_node_cache.sv",
       "tb/npf_reg_driver.sv",
       "tb/npf_tb.sv"
     ],
     "inc": [
-      "tb"
+      "."
     ],
     "data": [],
     "seconds": 40,

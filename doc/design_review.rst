@@ -129,4 +129,5 @@ second reading of the plan.
      - high
      - When a ray's credits are all in use, a prefetch candidate takes over the ray's deepest held line if that line
        lies deeper, and the lane keeps reading such rays.
-     - ``test=workload`` with stacks deeper than C, and ``test=cases`` (review case 4).
+     - ``test=cases`` (review case 4): steady push and pop traffic on rays whose stacks are deeper than C. The
+       full-load run keeps stacks at most four deep, since deeper stacks need more than one fetch a delivered line.

@@ -137,7 +137,8 @@ Line out (east edge)
      - out
      - The node cache's line for the entry's address.
 
-At most one line is delivered a cycle. When ``tu_line_valid`` is low the other line outputs are 0.
+At most one line is delivered a cycle. When ``tu_line_valid`` is low the other line outputs are 0, except from the
+assertion of ``rst_n`` to the next rising edge of ``clk``, when they may still hold the last line.
 
 Register port (north edge, ``reg_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,4 +19,28 @@ module fakeram7_64x256 (
     end
   end
 
+  // activity watch of the testbench
+  string path;
+  int slice = -1;
+
+  initial begin
+    path = $sformatf("%m");
+    slice = npf_tb_pkg::slice_of_path(path);
+  end
+
+  always @(posedge clk) begin
+    npf_tb_pkg::sram_event(slice, path, "clock edge");
+  end
+
+  always @(posedge ce_in) begin
+    npf_tb_pkg::sram_event(slice, path, "chip enable");
+  end
+
+  // an enable already high when the watch is armed
+  always @(posedge npf_tb_pkg::sram_watch_armed) begin
+    if (ce_in) begin
+      npf_tb_pkg::sram_event(slice, path, "chip enable");
+    end
+  end
+
 endmodule

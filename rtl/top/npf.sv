@@ -313,7 +313,6 @@ module npf (
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
     .rst_middle_n  (rst_middle_n),
-    .rst_east_n    (rst_east_n),
     .scan_en       (scan_en),
     .line_valid    (line_valid),
     .line_ray      (line_ray),

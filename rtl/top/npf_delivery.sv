@@ -2,7 +2,6 @@ module npf_delivery (
   input  logic              clk,
   input  logic              rst_sync_n,
   input  logic              rst_middle_n,
-  input  logic              rst_east_n,
   input  logic              scan_en,
 
   input  logic [5:0]        line_valid,
@@ -68,10 +67,11 @@ module npf_delivery (
     merge_data <= merged_data;
   end
 
-  // east output register
+  // east output register, cleared at the first edge of a reset, so that the outputs are zero
+  // without a valid from then on; the regional reset copy would leave a stale line for a cycle
   npf_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (merge_valid || tu_line_valid || !rst_east_n),
+    .enable    (merge_valid || tu_line_valid || !rst_sync_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
@@ -85,9 +85,15 @@ module npf_delivery (
   end
 
   always_ff @(posedge output_clk) begin
-    tu_line_ray <= merge_ray;
-    tu_line_entry <= merge_entry;
-    tu_line_data <= merge_data;
+    if (!rst_sync_n) begin
+      tu_line_ray <= 9'd0;
+      tu_line_entry <= 64'd0;
+      tu_line_data <= 512'd0;
+    end else begin
+      tu_line_ray <= merge_ray;
+      tu_line_entry <= merge_entry;
+      tu_line_data <= merge_data;
+    end
   end
 
 endmodule

@@ -1,0 +1,237 @@
+Brownsea-NPF verification plan
+==============================
+
+The block is verified at the top level by a self-checking SystemVerilog testbench, ``npf_tb``, which holds one
+instance ``dut`` of ``npf`` and checks it only at its ports. The expected behaviour comes from a reference model
+written from the Brownsea-NPF interface specification. The slices are tested where they stand, inside the top.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/npf_tb_pkg.sv``
+     - Shared state: the cycle count, error reporting, the random generator (xorshift, seeded by ``+seed``), the node
+       line of an address (a hash of the 48-bit address) and the SRAM watch read by the macro models.
+   * - ``tb/npf_model.sv``
+     - Reference model (class ``npf_model``): stacks, pops waiting for their line, protocol errors, expected lines,
+       register values, ``STATUS`` and ``DROPPED_RETURNS``.
+   * - ``tb/npf_node_cache.sv``
+     - Node cache model with random or alternating ``nc_req_ready``, a random return delay, held returns for directed
+       cases and injected returns to slots that wait for nothing.
+   * - ``tb/npf_reg_driver.sv``
+     - Register port requester: four-phase transfers on ``reg_clk``, handshake checks and the register checks against
+       the model.
+   * - ``tb/npf_tb.sv``
+     - Top: clocks, resets, the instances and the run selection.
+   * - ``tb/npf_tb_monitor.svh``
+     - Checks at every rising edge of ``clk``.
+   * - ``tb/npf_tb_traffic.svh``
+     - Traffic unit driver: random traffic and the full-load workload.
+   * - ``tb/npf_tb_tests.svh``, ``tb/npf_tb_cases.svh``
+     - The runs and the directed cases.
+   * - ``sim/fakeram7_64x256.sv``, ``sim/fakeregfile_128x64.sv``
+     - Macro models. Each reports its chip enables and clock edges to the SRAM watch, with its slice taken from its
+       instance path (``u_slice_N``). The stack macro model also reports a row that is read and written in one cycle.
+
+``clk`` runs at 833 ps (``+period_ns`` overrides it) and ``reg_clk`` at 5 ns with a phase that depends on the seed.
+Inputs of the ``clk`` domain change on the falling edge of ``clk`` and register port inputs on the falling edge of
+``reg_clk``. Outputs are sampled on the rising edges. Cycle k is the cycle that ends with rising edge k, and a
+transfer in cycle k is taken at that edge.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model takes the transfers of each cycle in the order of the specification: the pop first, with the early-pop rule
+ahead of the empty-stack rule, then the line delivered in that cycle, then the push, whose full-stack rule sees the
+stack after the same-cycle pop. A pop that is not dropped waits for its line. A delivered line must belong to a ray
+with a waiting pop and carry that pop's entry and the node cache's line for the entry's address. A ``rst_n`` empties
+every stack, forgets every waiting pop and returns the registers to their reset values.
+
+Errors and dropped returns are kept as events with their cycles, because the block may take some cycles to show them
+and a register read samples at some cycle between the rise of ``reg_req`` and the rise of ``reg_ack``. A read of
+``STATUS`` or ``DROPPED_RETURNS`` must lie within the range that these events allow, taking 16 ``clk`` cycles as the
+longest delay from a pop, push or return to its register and the clearing write at any cycle of its transfer. An
+error or a drop at least 16 cycles old and not followed by a clearing write must therefore show. A transfer cut by
+``reg_rst_n`` before its acknowledge may or may not have been performed, so both values are accepted until a read
+decides.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Line out
+     - Every line matches the model (ray, entry, data). Lines of one ray come in pop order, and there is no line for a
+       dropped pop or after a reset. The line outputs are 0 whenever ``tu_line_valid`` is low.
+   * - Delivery time
+     - Every pop that is not dropped is delivered within a bound (3,000 cycles, 2,000 in ``cases``, 1,000 in the second
+       half of ``backpressure``). At the end of each run every pop has been delivered.
+   * - Pop to line
+     - A pop is measured when its entry's node was pushed once in the run, its line was returned in the pop's cycle or
+       earlier, no request for it is outstanding at the pop and none follows before delivery, and its bank (taken from
+       the tag) had fewer than three returns from 16 cycles before the pop to 4 after it, since a full write buffer
+       may legally delay the delivery. A measured pop must be delivered 6 edges after the edge that took it.
+   * - Requests
+     - A request stays unchanged until taken, its tag is not offered while an earlier request with it is outstanding,
+       its tag names slice 0 to 5 and its address belongs to an entry that the slice holds. A ray never has more
+       requests outstanding than the credit limit (the higher limit is allowed for 500 cycles after a lower one is
+       written). More than 64 cycles after a slice's ``SLICE_ENABLE`` bit is cleared its requests are demands, that
+       is for the entry of a pop of that slice which waits for its line.
+   * - Node cache model
+     - Every taken request is returned once, at most one return a cycle, after at least one cycle. Requests held at a
+       ``rst_n`` are dropped, and no request from before the reset returns after it.
+   * - Readies and resets
+     - ``tu_push_ready`` is high outside reset. While ``rst_n`` is asserted ``tu_push_ready``, ``tu_pop_ready``,
+       ``nc_req_valid`` and ``tu_line_valid`` are low, and ``tu_push_ready`` rises 6 or 7 edges after the release.
+       Returns in that time are not counted. ``tu_pop_ready`` does not change between the falling edge, where the
+       inputs change, and the next rising edge.
+   * - Register port
+     - ``reg_ack`` rises only while ``reg_req`` is high and falls only after it is low, is low while ``reg_rst_n`` is
+       asserted, does not rise while ``rst_n`` is asserted (after 15 ns for the reset to reach the port), and every
+       transfer completes within 40 ``reg_clk`` cycles outside ``rst_n``. ``reg_rdata`` is 0 after a write. Every
+       read matches the model, unused addresses and unused bits read 0, and written values saturate.
+   * - SRAM watch
+     - While armed, no chip enable and no clock edge of a macro outside the allowed slices.
+
+Runs
+----
+
+Each run is one set of plusargs. Together they take about 30 seconds in Verilator on the build machine while it is
+loaded by other jobs, most of it in ``cases``, ``regs``, ``workload`` and ``backpressure``. The ``clk`` domain
+simulates at about 1,000 cycles a second while rays are resident in every slice, and at 2,500 with one slice busy.
+A run prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` otherwise. A watchdog ends a run
+at about twice its normal length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks beyond the common ones
+     - Covers
+   * - ``+test=workload +seed=1``
+     - All 384 rays resident, stacks 1 to 4 deep, a pop and a push in every cycle, node cache ready in every cycle and
+       returning after 8 to 40 cycles.
+     - At least 990 lines in 1,000 cycles over a 1,000-cycle window. Prints ``FIGURE lines_per_kcycle`` and
+       ``FIGURE pop_to_line_cycles``.
+     - Throughput, pop-to-line latency
+   * - ``+test=idle +seed=2``
+     - No rays, register traffic, bus noise, returns to slots that wait for nothing; then one push and pop, and idle
+       again.
+     - No SRAM enable or clock edge while idle. First push after idle and the last pop are delivered.
+     - R6, R10
+   * - ``+test=one_slice +seed=3``
+     - One slice's 64 rays at a sixth of full-load traffic.
+     - Only that slice's SRAMs are enabled or clocked, and the watch saw activity there.
+     - R10
+   * - ``+test=rst +seed=4``
+     - ``rst_n`` alone three times in mid-traffic, for 15 to 40 ns, with register traffic and returns during the
+       reset. One reset hits a pending register write. A push and a pop of one ray are offered from the reset on.
+     - Both are taken in the first ready cycle (the pop as an empty-stack error). The pending write is performed after
+       the reset. Lines in flight are not delivered. The register port keeps working.
+     - R6, R7
+   * - ``+test=reg_rst +seed=5``
+     - ``reg_rst_n`` alone six times in mid-traffic and mid-transfer, with bus noise; transfers restart at once.
+     - Cut transfers are performed once or not at all, there is no false write, lines are delivered while the port is
+       in reset.
+     - R8, R13
+   * - ``+test=resets_min +seed=6``
+     - ``rst_n`` alone, ``reg_rst_n`` alone and both together, each 15 ns, started in each of 8 ``reg_clk`` cycles of
+       a register transfer, from random traffic and register state.
+     - No false write (of the transfer's or the bus noise's address), no hung ``reg_ack``, every reset clears what
+       the specification says.
+     - R8, R13
+   * - ``+test=regs +seed=7``
+     - Register writes in mid-traffic: saturating values, unused and unaligned addresses, ``STATUS`` clears during
+       errors, ``DROPPED_RETURNS`` clears during drops, random slice enables and credit limits, and returns to slots
+       of valid slices while nothing is outstanding or queued.
+     - Register values, saturation, write-1-to-clear, counting, demand-only slices, and that the held lines are
+       untouched by the dropped returns.
+     - Registers
+   * - ``+test=backpressure +seed=8``
+     - Random ``nc_req_ready`` at 50% with 1 to 60 cycle returns and shared nodes; then the node cache at half rate
+       with most pops missing.
+     - Every request taken once, every tag returned once; no pending pop older than 1,000 cycles at half rate.
+     - R1, R5
+   * - ``+test=errors +seed=9``
+     - Early pops (next cycle, and in the cycle of the previous line), early pop of an emptied stack, empty pops,
+       pushes to full stacks with and without a same-cycle pop, pop and push of an empty ray; then random errors.
+     - The outcome and ``STATUS`` bit of each error, and that the directed cases made exactly the intended errors.
+     - Protocol errors, R14
+   * - ``+test=cases +seed=10``
+     - Directed cases, listed below.
+     - As listed.
+     - R2, R3, R4, R6, R12 to R15, pipeline model cases
+
+The directed cases run in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - Push offered from a 15 ns ``rst_n`` on, and a pop of the same ray in the next cycle
+     - The push is taken in the first ready cycle and its line delivered (R6).
+   * - Scan candidate kept across a pop while demands hold the issue stage (pipeline model case, one slice, C = 1,
+       D = 2, node cache stalled)
+     - Both pops delivered with their own lines, one request for each node.
+   * - Scan candidate read from a row that a pop had already removed (pipeline model case, C = 2, D = 2)
+     - One request for the popped node, and the pop of the later push gets its own line.
+   * - Pop and the return of its line at offsets -4 to +4 cycles (-1 to +1 twice), then demand pops with returns
+       after 1 and 3 cycles
+     - Offsets up to 0 are delivered after 6 edges, later ones after the return (R2).
+   * - Pop that misses, then a push of the same ray 0 to 3 cycles later, with a requested and with a never-requested
+       line
+     - The pop gets its own entry and line, the pushed entry later gets its own (R3).
+   * - Pop and push of one ray in one cycle, the pop finding its line
+     - Delivered after 6 edges, the pushed entry later after 6 edges (R3).
+   * - 14 pops waiting for held lines in one slice, and in two slices
+     - All delivered once the lines return (R3).
+   * - Demand at credit limit 1 and 2 while four returns and four deliveries of the same bank go through its write
+       buffer, pop offsets -1 to +1 at C = 1 and 0 at C = 2
+     - Every line is the popped entry's own (R4).
+   * - Node cache stalled, six push-and-pop pairs in one slice, then new entries pushed at the same depth
+     - Each pop gets its own line, the new entries are prefetched (R12).
+   * - Two pops of one ray in successive cycles, the first finding its line and the first missing it
+     - The second is an early pop in both (R14).
+   * - C = 4, D = 4: a ray with four held lines pushes a fifth and pops it; then 24 pushes and pops on eight rays 5 to
+       7 entries deep, each ray touched about every 160 cycles
+     - Every pop is delivered after 6 edges (R15).
+   * - ``reg_rst_n`` alone after 1, 2 and 3 transfers, with bus noise
+     - No false register write (R13).
+   * - First push after 150 idle cycles, and a pop and push of an empty ray in one cycle after idle
+     - Delivered (R6).
+
+Running the testbench
+---------------------
+
+The testbench is built by Verilator (5.0 or later) from the project root, with the RTL first, then the macro models
+and then the testbench. The includes of ``tb/npf_tb.sv`` are relative to the root::
+
+    verilator --binary --timing -j 4 --top-module npf_tb -Mdir build/tb \
+      rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv sim/*.sv \
+      tb/npf_tb_pkg.sv tb/npf_model.sv tb/npf_node_cache.sv tb/npf_reg_driver.sv tb/npf_tb.sv
+    build/tb/Vnpf_tb +test=workload +seed=1
+
+The macro models refer to ``npf_tb_pkg``, so every build that uses them needs ``tb/npf_tb_pkg.sv``. ``+trace`` prints
+every register transfer, request, return, push and pop.
+
+What is not checked here
+------------------------
+
+The testbench sees only the ports, so the following are left to other checks: that no two slices drive the delivery
+merge in one cycle, the clock gating ratio and the slice clock gate itself (only its effect on the SRAMs is seen), the
+floorplan findings (R9, R11) and the power figures (R10). The full-load run keeps stacks at most four deep, because
+deeper stacks with C = 4 need more than one request a cycle. Stacks deeper than C are covered by the directed case
+above. ``CREDIT_LIMIT`` and ``SCAN_DISTANCE`` are written only with their unused bits at 0, since the specification
+does not say whether saturation applies to the field or to the whole written word. The exact cycle of a register
+write, and so the same-cycle rules of ``STATUS`` and ``DROPPED_RETURNS``, cannot be seen at the ports: the checks
+accept any cycle of the transfer. The count of ``DROPPED_RETURNS`` is not driven to its saturation at 0xFFFF, which
+would take 65,535 cycles.
