@@ -25,3 +25,9 @@ $(SYNTH_LEVELS:%=build/%/synth.v): build/%/synth.v: build/%/synth.digest
 	$(GATESYN) tools/synth.tcl $* $@ $(SYNTH_VT) -- $(SYNTH_SOURCES_$*) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep FLOW-040 $(@D)/synth.log
+
+# layout
+# The open tools and sign-off cannot read the router's database, so every layout they get
+# is written out as DEF: $(call ROUTER_WRITE_DEF,ODB,DEF).
+ROUTER ?= laypnr
+ROUTER_WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(ROUTER) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
