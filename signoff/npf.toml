@@ -17,9 +17,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "npf_slice"
-lef = "build/npf_slice/npf_slice.lef"
+lef = "build/npf_slice/views/npf_slice.lef"
 gds = "build/npf_slice/final.gds"
-lib = { slow = "build/npf_slice/npf_slice_ss.lib", typical = "build/npf_slice/npf_slice_tt.lib", fast = "build/npf_slice/npf_slice_ff.lib" }
+lib = { slow = "build/npf_slice/views/npf_slice_slow.lib", typical = "build/npf_slice/views/npf_slice_typical.lib", fast = "build/npf_slice/views/npf_slice_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -26,6 +26,24 @@ sdc = ["constraints/npf_slice_shift.sdc"]
 name = "capture"
 sdc = ["constraints/npf_slice_capture.sdc"]
 
+# slice ports against the spine (Brownsea-NPF constraints, section Slice budgets)
+[[timing.port]]
+name = ["*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

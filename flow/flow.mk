@@ -1,0 +1,92 @@
+# placed layouts of both levels, each level's flow in build/LEVEL/flow
+
+export FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+IMAGE_DIR ?= doc/images
+
+FLOW_LEVELS := npf_slice npf
+SLICE_VIEW_FILES := $(addprefix build/npf_slice/views/,npf_slice.lef npf_slice_slow.lib npf_slice_typical.lib npf_slice_fast.lib)
+
+flow_results = build/$(1)/flow/results/asap7/$(1)/base
+flow_logs = build/$(1)/flow/logs/asap7/$(1)/base
+
+# NUM_CORES is pinned, because the flow would else take every core that nproc reports.
+flow_make = $(MAKE) --no-print-directory -C build/$(1)/flow -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/flow \
+  OPENROAD_EXE=$(ROUTER) NUM_CORES=8
+
+# inputs of each level's placement
+FLOW_SCRIPTS = $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk \
+  $(FLOW_HOME)/scripts/variables.yaml $(FLOW_HOME)/platforms/asap7/*.mk $(FLOW_HOME)/platforms/asap7/*.tcl \
+  $(FLOW_HOME)/platforms/asap7/openRoad/*.tcl)
+FLOW_COMMON = tools/tools.mk flow/dont_use.tcl flow/outline.tcl flow/place_repair.tcl $(wildcard flow/scan/*.tcl)
+FLOW_CONSTRAINTS_npf_slice = constraints/margins.sdc $(wildcard constraints/npf_slice_*.sdc) /opt/signoff/sdc.tcl
+FLOW_CONSTRAINTS_npf = constraints/margins.sdc $(filter-out constraints/npf_slice_%,$(wildcard constraints/npf_*.sdc)) \
+  /opt/signoff/sdc.tcl
+FLOW_INPUTS_npf_slice = $(wildcard flow/npf_slice/*) $(FLOW_COMMON) $(FLOW_CONSTRAINTS_npf_slice)
+FLOW_INPUTS_npf = $(wildcard flow/npf/*) $(FLOW_COMMON) $(FLOW_CONSTRAINTS_npf) $(SLICE_VIEW_FILES)
+FLOW_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
+FLOW_LEFS_npf = build/npf_slice/views/npf_slice.lef
+
+.PHONY: FORCE $(FLOW_LEVELS:%=place-%) views-npf_slice $(FLOW_LEVELS:%=check-floorplan-%) \
+  $(FLOW_LEVELS:%=picture-%) $(FLOW_LEVELS:%=report-%)
+$(FLOW_LEVELS:%=place-%): place-%: build/%/placed.odb build/%/placed.def
+views-npf_slice: $(SLICE_VIEW_FILES)
+$(FLOW_LEVELS:%=report-%): report-%: build/%/placed_report.txt
+
+# As for synthesis, the digest is rewritten only when an input's content differs, so a
+# checkout or touch alone places nothing again.
+build/npf/placed.digest: $(SLICE_VIEW_FILES)
+$(FLOW_LEVELS:%=build/%/placed.digest): build/%/placed.digest: build/%/synth.v FORCE
+	@{ $(ROUTER) -version; cat $(FLOW_SCRIPTS) | sha256sum; \
+	  sha256sum $(sort build/$*/synth.v $(FLOW_INPUTS_$*)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# placement
+# The work folder starts empty, because the flow judges its stages by date and would
+# reuse one made with older hooks.
+$(FLOW_LEVELS:%=build/%/placed.odb): build/%/placed.odb: build/%/placed.digest
+	rm -rf build/$*/flow build/$*/placed.odb build/$*/placed.def
+	mkdir -p build/$*/flow
+	$(call flow_make,$*) place > build/$*/flow/place.log 2>&1 || { tail -30 build/$*/flow/place.log; exit 1; }
+	cp $(call flow_results,$*)/3_place.odb $@
+
+$(FLOW_LEVELS:%=build/%/placed.def): build/%/placed.def: build/%/placed.odb
+	$(call ROUTER_WRITE_DEF,$<,$@) > build/$*/flow/placed_def.log 2>&1 || { tail build/$*/flow/placed_def.log; exit 1; }
+
+# slice views for the top
+# One corner a session, with TIMING_VIEW=1 so that the constraints carry no driving cells.
+build/npf_slice/views/views.digest: FORCE
+	@mkdir -p $(@D)
+	@{ $(ROUTER) -version; cat $(FLOW_SCRIPTS) | sha256sum; \
+	  sha256sum $(sort flow/write_views.tcl flow/npf_slice/config.mk $(FLOW_CONSTRAINTS_npf_slice)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SLICE_VIEW_FILES) &: build/npf_slice/placed.odb build/npf_slice/views/views.digest
+	rm -f $(SLICE_VIEW_FILES)
+	for corner in slow typical fast; do \
+	  $(call flow_make,npf_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner TIMING_VIEW=1 > build/npf_slice/flow/views_$$corner.log 2>&1 \
+	    || { tail -30 build/npf_slice/flow/views_$$corner.log; exit 1; }; \
+	done
+	cp $(addprefix $(call flow_results,npf_slice)/,$(notdir $(SLICE_VIEW_FILES))) build/npf_slice/views/
+
+# checks, pictures and reports of the placed levels
+$(FLOW_LEVELS:%=check-floorplan-%): check-floorplan-%: build/%/placed.def
+	CHECK_LEVEL=$* CHECK_DEF=$< CHECK_LEFS="$(FLOW_LEFS_$*)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The top is drawn 4,200 pixels wide, because at the usual 1,600 its cells are too small to be drawn.
+PICTURE_WIDTH_npf_slice = 1600
+PICTURE_WIDTH_npf = 4200
+$(FLOW_LEVELS:%=picture-%): picture-%: build/%/placed.def
+	PICTURE_LEFS="$(FLOW_LEFS) $(FLOW_LEFS_$*)" PICTURE_DEF=$< PICTURE_PNG=$(IMAGE_DIR)/$*_placed.png \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH_$*) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/flow/picture.log 2>&1 \
+	  || { tail build/$*/flow/picture.log; exit 1; }
+
+$(FLOW_LEVELS:%=build/%/placed_report.txt): build/%/placed_report.txt: build/%/placed.odb flow/report_place.tcl
+	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  > build/$*/flow/report_place.log 2>&1 || { tail -30 build/$*/flow/report_place.log; exit 1; }
+	sed -n '/^placed:/,$$p' $(call flow_logs,$*)/report_place.log > $@
+	@grep '^placed:\|^worst slack\|^tns' $@
