@@ -33,6 +33,19 @@ sdc = ["constraints/npf_shift.sdc"]
 name = "capture"
 sdc = ["constraints/npf_capture.sdc"]
 
+# scan ports outside shift: the same 40% share of the period as in shift; chain 55 is on reg_clk
+[[timing.port]]
+name = ["scan_in[55]", "scan_out[55]"]
+modes = ["func", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
