@@ -20,8 +20,8 @@ Units
    * - ``npf_slice``
      - Reset synchronizer, input registers, slice clock gate, status pulses, wiring of the units.
    * - ``npf_slice_rays``
-     - Ray table: depth, outstanding pop, four line records and the registered prefetch view of each ray, the search
-       for the owner of a return.
+     - Ray table: depth, outstanding pop, four line records and the registered prefetch view of each ray, the record
+       of each ray's top entry, the search for the owner of a return.
    * - ``npf_slice_lookup``
      - Pop, push and replay decisions of the lookup cycle (combinational).
    * - ``npf_slice_stack``
@@ -85,6 +85,14 @@ The view is one cycle behind the records. A per-ray ``touched`` bit, set in the 
 marks the view as stale, and lanes and the issue stage skip a touched ray for that cycle. A change of a setting marks
 every ray for one cycle.
 
+The settings are captured from the ports and applied one cycle later, together with a registered flag that marks the
+change. The flag reaches every ray, lane and the issue stage, so it is not left to a compare late in the cycle.
+
+Each ray also finds, from its own registers, the record of its top entry (index ``depth - 1``, not popped) and whether
+that record's line is in the return input register or a write buffer entry. The pop lookup selects this result
+rather than the raw records. A ray updates its depth and records from its own search and the one-hot lookup ray, so
+the select of 64 rays feeds only the macros, the line store and the pending table.
+
 Pop and push
 ------------
 
@@ -99,8 +107,8 @@ Cycle ``k`` is the cycle in which the top took the pop. The slice sees it on its
    * - k+2
      - ``pop_valid`` and ``pop_ray`` at the inputs. The ray is registered in binary and one-hot.
    * - k+3
-     - Lookup. The one-hot ray selects depth, outstanding bit and records. Errors are decided, early pop first. The
-       record with index ``depth-1`` is found. Stack row ``{ray[5:2], depth-1}`` and the bank slot are driven to the
+     - Lookup. The one-hot ray selects depth, outstanding bit and the ray's record of its top entry. Errors are
+       decided, early pop first. Stack row ``{ray[5:2], depth-1}`` and the bank slot are driven to the
        macros. Depth, records, pending table and free list are updated at the end of the cycle.
    * - k+4
      - Read stage. The entry comes from the stack macro, or from the bypass register when the row was in the push write
@@ -144,8 +152,9 @@ Returns
 -------
 
 A return is registered in the return input register in cycle ``R``. Its tag names the bank and slot, and the owner is
-the record of a ray of that bank in state requested with that slot. The search compares all records in parallel. A
-return that has no owner is dropped and counted by ``rsp_dropped`` in ``R+1``.
+the record of a ray of that bank in state requested with that slot. The search compares all records in parallel,
+against copies of the tag held for it alone (the bank one-hot and the slot once for each bank), because every record
+loads them. A return that has no owner is dropped and counted by ``rsp_dropped`` in ``R+1``.
 
 Each bank is read or written once a cycle, in this order of priority.
 
@@ -162,20 +171,24 @@ a held line that a pop wants from that bank becomes a ready pending entry. Becau
 when a delivery takes it, no two buffer entries ever hold the same slot.
 
 Select, address and clock enable of a bank depend only on registers. Only the write enable waits for the owner search,
-so a dropped return leaves its bank with a read.
+and only for the search over that bank's rays, so a dropped return leaves its bank with a read. The owner's record
+takes the written or arrived state without waiting for the search.
 
 Pending table and replay
 ------------------------
 
 The pending table has 8 entries, which is the top's count of free entries. An entry holds the ray, the record number,
 the slot, the popped entry and a state (needs demand, waiting, ready). It is allocated at the lookup, and its popped
-entry is loaded from the read stage one cycle later. A waiting entry becomes ready when the return input register holds
+entry is loaded from the read stage one cycle later. The lowest free entry takes the ray, record and slot of every pop,
+so only its state waits for the lookup's outcome. A waiting entry becomes ready when the return input register holds
 its bank and slot. A demand entry becomes waiting when its demand issues.
 
 ``replay_request`` is a register loaded with the OR of the next state's ready bits, so it falls at the end of the
-lookup that delivers the last ready entry. A replay token takes the lowest ready entry. The line is forwarded from the
-write buffer when the buffer holds the entry's slot, and read from the bank otherwise. A forced bank makes the token do
-nothing. The delivery runs on the pop schedule with the kept entry.
+lookup that delivers the last ready entry. It is formed from the current ready bits, the arrivals, a replay that frees
+the only ready entry and a pop that allocates a ready entry, because no other event makes an entry ready or not
+ready. A replay token takes the lowest ready entry. The line is forwarded from the write buffer when the buffer holds
+the entry's slot, and read from the bank otherwise. A forced bank makes the token do nothing. The delivery runs on the
+pop schedule with the kept entry.
 
 Scan lanes
 ----------
@@ -209,10 +222,10 @@ Issue and slot allocation
 -------------------------
 
 A demand goes through three cycles. A needs-demand pending entry is chosen round-robin (cycle D), its ray's view and the
-held record's slot are registered (D+1), and the demand issues in D+2 when the view is fresh, a demand-queue credit is
-free and either a credit and a free slot or a held line are available. Otherwise the entry is chosen again later. A
-demand of a ray without a free credit takes over the ray's deepest held line that is not popped. Its slot is reused,
-and the record becomes requested and popped.
+held record's slot are registered, with the ray decoded in three parts of two bits (D+1), and the demand issues in D+2
+when the view is fresh, a demand-queue credit is free and either a credit and a free slot or a held line are
+available. Otherwise the entry is chosen again later. A demand of a ray without a free credit takes over the ray's
+deepest held line that is not popped. Its slot is reused, and the record becomes requested and popped.
 
 A prefetch issues only when no demand issues, from the lanes in round-robin order, with a prefetch-queue credit. With a
 free credit it takes a new record and slot. Otherwise it takes over the deepest held line below its candidate. The
@@ -222,7 +235,7 @@ Each bank keeps a 64-bit free vector and a first-free register with a valid bit.
 cycle in which the bank can allocate, from the free vector without the register's own slot when the bank allocates,
 and from the whole vector otherwise. A slot returned by a delivery is added one cycle after the lookup, and the
 register is computed again in the next cycle. The issue cycle therefore needs only the register, its valid bit and the
-credit bit of the view.
+credit bit of the view. The first free slot, like the round-robin picks, is found by a tree of pairs.
 
 Outstanding pop
 ---------------
@@ -289,7 +302,7 @@ the lookup and the issue stage feed only the flops' data inputs.
      - each bank's access, each stack macro's read and write
 
 Only the reset synchronizer, the input valid registers, the setting registers, the return valid and the slice enable
-run on the free clock, 26 flip-flops in all, so 99.7% of the flip-flops are behind clock gates. No SRAM enable or clock
+run on the free clock, 27 flip-flops in all, so 99.7% of the flip-flops are behind clock gates. No SRAM enable or clock
 edge occurs while the slice enable is low, and the slice enable is low whenever no ray is resident and nothing is in
 flight.
 
@@ -313,6 +326,9 @@ Rules decided in the slice
 - A prefetch is also allowed to take over a held line when the credits in use exceed a lowered limit. The number of
   lines then does not grow.
 - A candidate, a demand and a view wait one cycle after any change of their ray.
+- A setting change takes effect two cycles after the ports show it.
+- The forward register loads for every lookup that finds its line on the return path, also for a pop that turns out
+  to be an error, because it is read only in the cycle after a forward.
 - After a slot returns to a bank, that bank's first-free register is computed again in the next cycle.
 
 Assertions
@@ -334,8 +350,8 @@ Flip-flops
      - Flip-flops
    * - ray table (64 x 67)
      - 4,288
-   * - line store (return input register 521, write buffer 1,059, forward register 512)
-     - 2,092
+   * - line store (return input register 549, write buffer 1,059, forward register 512)
+     - 2,120
    * - pending table
      - 641
    * - delivery (read stage 21, output register 583, timer 35)
@@ -345,22 +361,25 @@ Flip-flops
    * - slots
      - 297
    * - issue
-     - 149
+     - 157
    * - stack (push write register 74, bypass 64)
      - 138
    * - input registers and slice control
-     - 235
+     - 236
    * - total
-     - 8,803
+     - 8,840
 
-At ``LANES = 2`` the total is 8,646. A lane costs little because the prefetch view is kept per ray, not per lane.
+At ``LANES = 2`` the total is 8,683. A lane costs little because the prefetch view is kept per ray, not per lane.
 
 Size and timing estimate
 ------------------------
 
-A trial synthesis of the slice alone at SS with the RVT and SLVT libraries gave 53,100 cells at ``LANES = 4`` and
-51,300 at ``LANES = 2``, the macros included. The synthesis tool's layout estimate met 833 ps at four lanes with
-17% of the cells SLVT, and missed it by 66 ps at two lanes on the 32-way view mux of a two-macro lane. With RVT cells
-alone the four-lane slice missed by about 90 ps. The paths nearest the clock are the pop lookup into the records, the
-issue grant into the records and the first-free register. The SRAM timing is typical only, so these figures are
-estimates, and the slice has not been placed.
+Synthesis of the slice alone at SS with the RVT, LVT and SLVT libraries gives 55,800 cells at ``LANES = 4`` and
+54,700 at ``LANES = 2``, the macros included. The synthesis tool's layout estimate meets 833 ps with 11 ps to spare at
+four lanes and 9 ps at two. Its latest paths run from ``rst_n`` through the reset synchronizer's bypass cell into the
+clock gate enables. That path is cut by ``test_mode`` in functional mode, which the estimate does not follow. The
+latest register path has 26 ps at four lanes (a ray's depth through the pop lookup into the forward register) and
+11 ps at two (a ray's touched bit into the view registers of a two-macro lane).
+
+After placement with scan flip-flops, clock gates, ideal clocks and the placement's setup repair, the worst setup slack
+at SS is +22 ps, with no failing endpoint. The SRAM timing is typical only, so these figures are estimates.

@@ -70,7 +70,9 @@ module npf_slice
   logic          enable_setting;
   logic [2:0]    credit_setting;
   logic [3:0]    distance_setting;
-  logic [7:0]    settings_before;
+  logic          enable_input;
+  logic [2:0]    credit_input;
+  logic [3:0]    distance_input;
   logic          cfg_changed;
 
   // ray table
@@ -80,6 +82,12 @@ module npf_slice
   logic [RAYS-1:0][RECORDS-1:0][2:0]  record_index;
   logic [RAYS-1:0][RECORDS-1:0][5:0]  record_slot;
   logic [RAYS-1:0][RECORDS-1:0]       record_popped;
+  logic [RAYS-1:0]                    top_found;
+  logic [RAYS-1:0][1:0]               top_state;
+  logic [RAYS-1:0][1:0]               top_record;
+  logic [RAYS-1:0][5:0]               top_slot;
+  logic [RAYS-1:0]                    top_return;
+  logic [RAYS-1:0][1:0]               top_buffer;
   logic [RAYS-1:0]                    touched;
   logic [RAYS-1:0]                    eligible;
   logic [RAYS-1:0][2:0]               candidate_index;
@@ -108,6 +116,7 @@ module npf_slice
   logic [5:0]    read_slot;
   logic          forward;
   logic [2:0]    forward_select;
+  logic [2:0]    forward_source;
   logic          rir_consumed;
   logic [1:0]    buffer_consumed;
   logic          replay_deliver;
@@ -123,7 +132,9 @@ module npf_slice
   logic                    rir_valid;
   logic [1:0]              rir_bank;
   logic [5:0]              rir_slot;
-  logic                    rir_match;
+  logic [BANKS-1:0]        rir_search_bank;
+  logic [BANKS-1:0][5:0]   rir_search_slot;
+  logic [BANKS-1:0]        rir_match;
   logic [5:0]              rir_ray;
   logic [1:0]              rir_record;
   logic                    rir_written;
@@ -246,16 +257,18 @@ module npf_slice
     lookup_pop_select <= RAYS'(1) << pop_ray;
   end
 
-  // A settings change holds the lanes and the issue stage for one cycle while every ray's
-  // prefetch view is computed again.
+  // A settings change is applied a cycle after its capture, together with a registered flag
+  // that holds the lanes and the issue stage for one cycle while every ray's prefetch view is
+  // computed again. The flag is a register because it fans out to every ray and lane.
   always_ff @(posedge clk) begin
-    enable_setting <= cfg_enable;
-    credit_setting <= cfg_credit_limit;
-    distance_setting <= cfg_scan_distance;
-    settings_before <= {enable_setting, credit_setting, distance_setting};
+    enable_input <= cfg_enable;
+    credit_input <= cfg_credit_limit;
+    distance_input <= cfg_scan_distance;
+    enable_setting <= enable_input;
+    credit_setting <= credit_input;
+    distance_setting <= distance_input;
+    cfg_changed <= {enable_input, credit_input, distance_input} != {enable_setting, credit_setting, distance_setting};
   end
-
-  assign cfg_changed = settings_before != {enable_setting, credit_setting, distance_setting};
 
   // slice clock enable, one cycle ahead
   assign busy = lookup_push || lookup_pop || lookup_replay || occupied || lines_busy || pending_busy || stack_busy || (|lane_busy) || issue_busy || slots_busy || deliver_busy;
@@ -293,16 +306,19 @@ module npf_slice
     .replay_ray        (ready_ray),
     .replay_record     (ready_record),
     .rir_valid         (rir_valid),
-    .rir_bank          (rir_bank),
-    .rir_slot          (rir_slot),
+    .rir_search_bank   (rir_search_bank),
+    .rir_search_slot   (rir_search_slot),
     .rir_written       (rir_written),
     .rir_match         (rir_match),
     .rir_ray           (rir_ray),
     .rir_record        (rir_record),
     .buffer_valid      (buffer_valid),
+    .buffer_bank       (buffer_bank),
+    .buffer_slot       (buffer_slot),
     .buffer_ray        (buffer_ray),
     .buffer_record     (buffer_record),
     .buffer_written    (buffer_written),
+    .bank_forced       (bank_forced),
     .issue_probe       (issue_probe),
     .issue_hit         (issue_hit),
     .issue_record      (issue_record),
@@ -317,6 +333,12 @@ module npf_slice
     .record_index      (record_index),
     .record_slot       (record_slot),
     .record_popped     (record_popped),
+    .top_found         (top_found),
+    .top_state         (top_state),
+    .top_record        (top_record),
+    .top_slot          (top_slot),
+    .top_return        (top_return),
+    .top_buffer        (top_buffer),
     .touched           (touched),
     .eligible          (eligible),
     .candidate_index   (candidate_index),
@@ -340,13 +362,12 @@ module npf_slice
     .replay_valid    (lookup_replay),
     .depth           (depth),
     .outstanding     (outstanding),
-    .record_state    (record_state),
-    .record_index    (record_index),
-    .record_slot     (record_slot),
-    .record_popped   (record_popped),
-    .rir_valid       (rir_valid),
-    .rir_bank        (rir_bank),
-    .rir_slot        (rir_slot),
+    .top_found       (top_found),
+    .top_state       (top_state),
+    .top_record      (top_record),
+    .top_slot        (top_slot),
+    .top_return      (top_return),
+    .top_buffer      (top_buffer),
     .buffer_valid    (buffer_valid),
     .buffer_bank     (buffer_bank),
     .buffer_slot     (buffer_slot),
@@ -370,6 +391,7 @@ module npf_slice
     .read_slot       (read_slot),
     .forward         (forward),
     .forward_select  (forward_select),
+    .forward_source  (forward_source),
     .rir_consumed    (rir_consumed),
     .buffer_consumed (buffer_consumed),
     .replay_deliver  (replay_deliver),
@@ -424,6 +446,8 @@ module npf_slice
     .rir_valid       (rir_valid),
     .rir_bank        (rir_bank),
     .rir_slot        (rir_slot),
+    .rir_search_bank (rir_search_bank),
+    .rir_search_slot (rir_search_slot),
     .rir_match       (rir_match),
     .rir_ray         (rir_ray),
     .rir_record      (rir_record),
@@ -441,7 +465,7 @@ module npf_slice
     .read_slot       (read_slot),
     .lookup_probe    (lookup_pop || lookup_replay),
     .forward         (forward),
-    .forward_select  (forward_select),
+    .forward_source  (forward_source),
     .rir_consumed    (rir_consumed),
     .buffer_consumed (buffer_consumed),
     .bank_data       (bank_data),
@@ -641,7 +665,7 @@ module npf_slice
       err_push_full <= error_full;
       err_pop_empty <= error_empty;
       err_pop_early <= error_early;
-      rsp_dropped <= rir_valid && !rir_match;
+      rsp_dropped <= rir_valid && !(|rir_match);
       resident <= busy;
     end
   end

@@ -82,6 +82,9 @@ module npf_slice_issue
   logic [1:0]            selected_held_record;
   logic [5:0]            selected_held_slot;
   logic                  selected_stale;
+  logic [11:0]           selected_part;
+  logic [RAYS-1:0]       selected_here;
+  logic                  selected_touched;
   logic [1:0]            selected_bank;
   logic                  demand_ok;
 
@@ -165,11 +168,22 @@ module npf_slice_issue
     selected_held_record <= held_record[choice_ray];
     selected_held_slot <= record_slot[choice_ray][held_record[choice_ray]];
     selected_stale <= touched[choice_ray] || cfg_changed;
+    selected_part <= {4'(1) << choice_ray[5:4], 4'(1) << choice_ray[3:2], 4'(1) << choice_ray[1:0]};
   end
+
+  // The selected ray is also kept decoded in three parts, which select its touched bit and
+  // its strobes in two gate levels.
+  always_comb begin
+    for (int r = 0; r < RAYS; r++) begin
+      selected_here[r] = selected_part[8 + r / 16] && selected_part[4 + r / 4 % 4] && selected_part[r % 4];
+    end
+  end
+
+  assign selected_touched = |(touched & selected_here);
 
   // demand: a free credit takes a new slot, otherwise the deepest held line gives way
   assign selected_bank = selected_ray[1:0];
-  assign demand_ok = selected_valid && !selected_stale && !touched[selected_ray] && !cfg_changed && demand_count != 2'd0 && (selected_credit ? first_valid[selected_bank] : selected_held);
+  assign demand_ok = selected_valid && !selected_stale && !selected_touched && !cfg_changed && demand_count != 2'd0 && (selected_credit ? first_valid[selected_bank] : selected_held);
 
   // prefetch: a free credit, or a held line deeper than the candidate
   always_comb begin
@@ -205,8 +219,8 @@ module npf_slice_issue
   // per-ray strobes are formed per source, so the ray decode is off the grant path
   always_comb begin
     for (int r = 0; r < RAYS; r++) begin
-      issue_probe[r] = selected_valid && selected_ray == 6'(r);
-      issue_hit[r] = demand_ok && selected_ray == 6'(r);
+      issue_probe[r] = selected_valid && selected_here[r];
+      issue_hit[r] = demand_ok && selected_here[r];
       for (int l = 0; l < LANES; l++) begin
         if (r % BANKS % LANES == l) begin
           issue_probe[r] = issue_probe[r] || (offer[l] && offer_ray[l] == 6'(r));
@@ -299,6 +313,7 @@ module npf_slice_issue
   assert property (@(posedge clk) disable iff (reset) prefetch_count <= 3'd4);
   assert property (@(posedge clk) disable iff (reset) $onehot0(granted));
   assert property (@(posedge clk) disable iff (reset) $onehot0(issue_hit));
+  assert property (@(posedge clk) disable iff (reset) !selected_valid || selected_here == RAYS'(1) << selected_ray);
   assert property (@(posedge clk) disable iff (reset) (issue_hit & ~issue_probe) == '0);
 
 endmodule

@@ -84,7 +84,11 @@ module npf_slice_lane
   logic [WIDTH-1:0]        pointer;
   logic                    next_valid;
   logic [WIDTH-1:0]        next_pick;
+  logic [COUNT-1:0]        above;
+  logic [6:0]              upper_first;
+  logic [6:0]              lower_first;
   logic                    upper_found;
+  logic                    lower_found;
   logic [WIDTH-1:0]        upper_pick;
   logic [WIDTH-1:0]        lower_pick;
   logic                    pick_live;
@@ -99,8 +103,9 @@ module npf_slice_lane
   logic                    offer_drop;
   logic                    offer_leaving;
   logic                    pick_hit_now;
-  logic [WIDTH-1:0]        view_member;
-  logic [2:0]              view_index;
+  logic [12:0]             pick_view;
+  logic [12:0]             offer_view;
+  logic [12:0]             view;
   logic                    view_fresh;
 
   for (genvar k = 0; k < COUNT; k++) begin : g_member
@@ -114,27 +119,19 @@ module npf_slice_lane
     assign member_held_record[k] = held_record[member_ray(k)];
     assign member_held_index[k] = held_index[member_ray(k)];
     assign member_held_slot[k] = record_slot[member_ray(k)][held_record[member_ray(k)]];
-    assign available[k] = member_eligible[k] && !member_touched[k] && !cfg_changed && !(pick_valid && pick == WIDTH'(k)) && !(offer_valid && offer_member == WIDTH'(k));
+    assign available[k] = member_eligible[k] && !member_touched[k] && !(pick_valid && pick == WIDTH'(k)) && !(offer_valid && offer_member == WIDTH'(k));
   end
 
   // round robin over the lane's rays, chosen a cycle before the read
-  always_comb begin
-    upper_found = 1'b0;
-    upper_pick = '0;
-    lower_pick = '0;
-    next_valid = 1'b0;
-    for (int k = COUNT - 1; k >= 0; k--) begin
-      if (available[k]) begin
-        next_valid = 1'b1;
-        lower_pick = WIDTH'(k);
-        if (WIDTH'(k) > pointer) begin
-          upper_found = 1'b1;
-          upper_pick = WIDTH'(k);
-        end
-      end
-    end
-    next_pick = upper_found ? upper_pick : lower_pick;
-  end
+  assign above = available & ~((COUNT'(2) << pointer) - COUNT'(1));
+  assign upper_first = lowest_set(64'(above));
+  assign lower_first = lowest_set(64'(available));
+  assign upper_found = upper_first[6];
+  assign upper_pick = upper_first[WIDTH-1:0];
+  assign lower_found = lower_first[6];
+  assign lower_pick = lower_first[WIDTH-1:0];
+  assign next_valid = lower_found && !cfg_changed;
+  assign next_pick = upper_found ? upper_pick : lower_pick;
 
   // read when the pop leaves the macro free and the offer register is free
   assign read_ray = ray_of[pick];
@@ -153,7 +150,7 @@ module npf_slice_lane
     if (reset) begin
       lane_active <= 1'b1;
     end else begin
-      lane_active <= (|available) || pick_valid || offer_valid;
+      lane_active <= ((|available) && !cfg_changed) || pick_valid || offer_valid;
     end
   end
 
@@ -214,17 +211,19 @@ module npf_slice_lane
   assign offer_address = offer_fresh ? read_data[offer_ray[1:0]][63:16] : offer_address_q;
 
   // The candidate's view of its ray is registered a cycle ahead. It holds for the issue cycle
-  // when the ray was not touched in either cycle.
-  assign view_member = read ? pick : offer_member;
-  assign view_index = read ? read_index : offer_index;
+  // when the ray was not touched in either cycle. The views of the pick and of the offer are
+  // both formed, and the read, which waits for the grant, only chooses between them.
+  assign pick_view = {member_touched[pick], member_credit[pick], member_free[pick],
+                      member_held[pick] && member_held_index[pick] < read_index,
+                      member_held_record[pick], member_held_slot[pick]};
+  assign offer_view = {member_touched[offer_member], member_credit[offer_member], member_free[offer_member],
+                       member_held[offer_member] && member_held_index[offer_member] < offer_index,
+                       member_held_record[offer_member], member_held_slot[offer_member]};
+  assign view = read ? pick_view : offer_view;
 
   always_ff @(posedge lane_clk) begin
-    view_fresh <= !member_touched[view_member] && !cfg_changed;
-    offer_credit <= member_credit[view_member];
-    offer_free_record <= member_free[view_member];
-    offer_takeover <= member_held[view_member] && member_held_index[view_member] < view_index;
-    offer_held_record <= member_held_record[view_member];
-    offer_held_slot <= member_held_slot[view_member];
+    view_fresh <= !view[12] && !cfg_changed;
+    {offer_credit, offer_free_record, offer_takeover, offer_held_record, offer_held_slot} <= view[11:0];
   end
 
   assign offer = offer_valid && view_fresh && !offer_stale && !offer_hit_now && cfg_enable && !member_touched[offer_member] && !cfg_changed;

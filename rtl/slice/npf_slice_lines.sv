@@ -13,7 +13,9 @@ module npf_slice_lines
   output logic                          rir_valid,
   output logic [1:0]                    rir_bank,
   output logic [5:0]                    rir_slot,
-  input  logic                          rir_match,
+  output logic [BANKS-1:0]              rir_search_bank,
+  output logic [BANKS-1:0][5:0]         rir_search_slot,
+  input  logic [BANKS-1:0]              rir_match,
   input  logic [5:0]                    rir_ray,
   input  logic [1:0]                    rir_record,
   output logic                          rir_written,
@@ -32,7 +34,7 @@ module npf_slice_lines
   input  logic [5:0]                    read_slot,
   input  logic                          lookup_probe,
   input  logic                          forward,
-  input  logic [2:0]                    forward_select,
+  input  logic [2:0]                    forward_source,
   input  logic                          rir_consumed,
   input  logic [1:0]                    buffer_consumed,
 
@@ -85,10 +87,14 @@ module npf_slice_lines
     .gated_clk (return_clk)
   );
 
+  // The owner search in the ray table has copies of its own, one-hot bank and a slot for each
+  // bank, because every record compares against them.
   always_ff @(posedge return_clk) begin
     rir_bank <= rsp_tag[7:6];
     rir_slot <= rsp_tag[5:0];
     rir_data <= rsp_data;
+    rir_search_bank <= BANKS'(1) << rsp_tag[7:6];
+    rir_search_slot <= {BANKS{rsp_tag[5:0]}};
   end
 
   // a full buffer with a return behind it writes its older entry whatever the lookup wants
@@ -110,7 +116,7 @@ module npf_slice_lines
       return_source[b] = rir_valid && rir_bank == 2'(b) && !bank_busy[b];
       read_here[b] = bank_target[b] && !bank_forced[b];
       bank_open[b] = !read_here[b];
-      return_written[b] = bank_open[b] && return_source[b] && rir_match;
+      return_written[b] = bank_open[b] && return_source[b] && rir_match[b];
       write_go[b] = (bank_open[b] && bank_busy[b]) || return_written[b];
       read_go[b] = bank_read && read_bank == 2'(b);
       bank_enable[b] = read_here[b] || (bank_open[b] && (bank_busy[b] || return_source[b]));
@@ -119,7 +125,8 @@ module npf_slice_lines
 
   assign buffer_written[0] = |(buffer_source[0] & bank_open);
   assign buffer_written[1] = |(buffer_source[1] & bank_open);
-  assign rir_written = |return_written;
+  // The owner's record takes this without the owner search, since only an owner reads it.
+  assign rir_written = |(bank_open & return_source);
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -131,7 +138,7 @@ module npf_slice_lines
 
   // write buffer, a return takes the free entry or the one written out by force
   assign target = !buffer_valid[0] ? 1'b0 : (!buffer_valid[1] ? 1'b1 : older);
-  assign enter = rir_valid && rir_match && !rir_written && !rir_consumed;
+  assign enter = rir_valid && (|rir_match) && !rir_written && !rir_consumed;
   assign keep = buffer_valid & ~buffer_written & ~buffer_consumed;
   assign valid_next[0] = keep[0] || (enter && target == 1'b0);
   assign valid_next[1] = keep[1] || (enter && target == 1'b1);
@@ -192,9 +199,7 @@ module npf_slice_lines
   );
 
   always_ff @(posedge forward_clk) begin
-    if (forward) begin
-      forward_data <= (forward_select[0] ? rir_data : 512'd0) | (forward_select[1] ? buffer_data[0] : 512'd0) | (forward_select[2] ? buffer_data[1] : 512'd0);
-    end
+    forward_data <= (forward_source[0] ? rir_data : 512'd0) | (forward_source[1] ? buffer_data[0] : 512'd0) | (forward_source[2] ? buffer_data[1] : 512'd0);
   end
 
   // line banks

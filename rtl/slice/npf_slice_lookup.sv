@@ -14,14 +14,13 @@ module npf_slice_lookup
 
   input  logic [RAYS-1:0][3:0]               depth,
   input  logic [RAYS-1:0]                    outstanding,
-  input  logic [RAYS-1:0][RECORDS-1:0][1:0]  record_state,
-  input  logic [RAYS-1:0][RECORDS-1:0][2:0]  record_index,
-  input  logic [RAYS-1:0][RECORDS-1:0][5:0]  record_slot,
-  input  logic [RAYS-1:0][RECORDS-1:0]       record_popped,
+  input  logic [RAYS-1:0]                    top_found,
+  input  logic [RAYS-1:0][1:0]               top_state,
+  input  logic [RAYS-1:0][1:0]               top_record,
+  input  logic [RAYS-1:0][5:0]               top_slot,
+  input  logic [RAYS-1:0]                    top_return,
+  input  logic [RAYS-1:0][1:0]               top_buffer,
 
-  input  logic                               rir_valid,
-  input  logic [1:0]                         rir_bank,
-  input  logic [5:0]                         rir_slot,
   input  logic [1:0]                         buffer_valid,
   input  logic [1:0][1:0]                    buffer_bank,
   input  logic [1:0][5:0]                    buffer_slot,
@@ -48,6 +47,7 @@ module npf_slice_lookup
   output logic [5:0]                         read_slot,
   output logic                               forward,
   output logic [2:0]                         forward_select,
+  output logic [2:0]                         forward_source,
   output logic                               rir_consumed,
   output logic [1:0]                         buffer_consumed,
 
@@ -65,17 +65,15 @@ module npf_slice_lookup
 
   logic [3:0]               pop_depth;
   logic                     pop_outstanding;
-  logic [RECORDS-1:0][1:0]  pop_state;
-  logic [RECORDS-1:0][2:0]  pop_entry_index;
-  logic [RECORDS-1:0][5:0]  pop_slot;
-  logic [RECORDS-1:0]       pop_popped;
+  logic                     pop_found;
+  logic [1:0]               pop_state;
+  logic [1:0]               pop_record_select;
+  logic [5:0]               pop_slot;
+  logic                     pop_return;
+  logic [1:0]               pop_buffer;
   logic [1:0]               pop_bank;
   logic [2:0]               pop_top;
 
-  logic [RECORDS-1:0]       match;
-  logic [RECORDS-1:0]       return_ready;
-  logic [RECORDS-1:0]       buffer_zero;
-  logic [RECORDS-1:0]       buffer_one;
   logic                     found;
   logic                     is_requested;
   logic                     is_arrived;
@@ -102,22 +100,27 @@ module npf_slice_lookup
   logic                     replay_forward;
   logic                     replay_read;
 
-  // ray state of the pop and the push, selected one-hot
+  // Ray state of the pop and the push, selected one-hot. Each ray has already found the record
+  // of its top entry and compared it with the return path, so only the outcome is selected.
   always_comb begin
     pop_depth = '0;
     pop_outstanding = 1'b0;
+    pop_found = 1'b0;
     pop_state = '0;
-    pop_entry_index = '0;
+    pop_record_select = '0;
     pop_slot = '0;
-    pop_popped = '0;
+    pop_return = 1'b0;
+    pop_buffer = '0;
     push_depth = '0;
     for (int r = 0; r < RAYS; r++) begin
       pop_depth = pop_depth | (pop_select[r] ? depth[r] : 4'd0);
       pop_outstanding = pop_outstanding || (pop_select[r] && outstanding[r]);
-      pop_state = pop_state | (pop_select[r] ? record_state[r] : '0);
-      pop_entry_index = pop_entry_index | (pop_select[r] ? record_index[r] : '0);
-      pop_slot = pop_slot | (pop_select[r] ? record_slot[r] : '0);
-      pop_popped = pop_popped | (pop_select[r] ? record_popped[r] : '0);
+      pop_found = pop_found || (pop_select[r] && top_found[r]);
+      pop_state = pop_state | (pop_select[r] ? top_state[r] : 2'd0);
+      pop_record_select = pop_record_select | (pop_select[r] ? top_record[r] : 2'd0);
+      pop_slot = pop_slot | (pop_select[r] ? top_slot[r] : 6'd0);
+      pop_return = pop_return || (pop_select[r] && top_return[r]);
+      pop_buffer = pop_buffer | (pop_select[r] ? top_buffer[r] : 2'd0);
       push_depth = push_depth | (push_select[r] ? depth[r] : 4'd0);
     end
   end
@@ -130,35 +133,16 @@ module npf_slice_lookup
   assign error_empty = pop_valid && !pop_outstanding && pop_depth == 4'd0;
   assign pop_commit = pop_valid && !pop_outstanding && pop_depth != 4'd0;
 
-  // record of the top entry, compared per record to keep the slot mux off the path
-  always_comb begin
-    for (int j = 0; j < RECORDS; j++) begin
-      match[j] = pop_state[j] != REC_FREE && !pop_popped[j] && pop_entry_index[j] == pop_top;
-      return_ready[j] = pop_state[j] == REC_REQUESTED && rir_valid && rir_bank == pop_bank && rir_slot == pop_slot[j];
-      buffer_zero[j] = pop_state[j] == REC_ARRIVED && buffer_valid[0] && buffer_bank[0] == pop_bank && buffer_slot[0] == pop_slot[j];
-      buffer_one[j] = pop_state[j] == REC_ARRIVED && buffer_valid[1] && buffer_bank[1] == pop_bank && buffer_slot[1] == pop_slot[j];
-    end
-  end
-
-  always_comb begin
-    is_requested = 1'b0;
-    is_arrived = 1'b0;
-    is_held = 1'b0;
-    hit_slot = '0;
-    hit_record = '0;
-    for (int j = 0; j < RECORDS; j++) begin
-      is_requested = is_requested || (match[j] && pop_state[j] == REC_REQUESTED);
-      is_arrived = is_arrived || (match[j] && pop_state[j] == REC_ARRIVED);
-      is_held = is_held || (match[j] && pop_state[j] == REC_HELD);
-      hit_slot = hit_slot | (match[j] ? pop_slot[j] : 6'd0);
-      hit_record = hit_record | (match[j] ? 2'(j) : 2'd0);
-    end
-  end
-
-  assign found = |match;
-  assign via_return = |(match & return_ready);
-  assign via_buffer_zero = |(match & buffer_zero);
-  assign via_buffer_one = |(match & buffer_one);
+  // record of the top entry
+  assign found = pop_found;
+  assign is_requested = found && pop_state == REC_REQUESTED;
+  assign is_arrived = found && pop_state == REC_ARRIVED;
+  assign is_held = found && pop_state == REC_HELD;
+  assign hit_slot = pop_slot;
+  assign hit_record = pop_record_select;
+  assign via_return = pop_return;
+  assign via_buffer_zero = pop_buffer[0];
+  assign via_buffer_one = pop_buffer[1];
 
   // pop outcome
   assign pop_forward = via_return || via_buffer_zero || via_buffer_one;
@@ -203,6 +187,11 @@ module npf_slice_lookup
   assign forward_select[0] = pop_commit && via_return;
   assign forward_select[1] = (pop_commit && via_buffer_zero) || (replay_take && replay_buffer[0]);
   assign forward_select[2] = (pop_commit && via_buffer_one) || (replay_take && replay_buffer[1]);
+  // The forward register may load for a pop that turns out not to forward, because its line is
+  // read only in the cycle after a forward. The source therefore waits for no error check.
+  assign forward_source[0] = pop_valid && via_return;
+  assign forward_source[1] = (pop_valid && via_buffer_zero) || (replay_take && replay_buffer[0]);
+  assign forward_source[2] = (pop_valid && via_buffer_one) || (replay_take && replay_buffer[1]);
   assign rir_consumed = forward_select[0];
   assign buffer_consumed = forward_select[2:1];
   assign release_valid = pop_hit || replay_deliver;
@@ -219,8 +208,9 @@ module npf_slice_lookup
   assert property (@(posedge clk) disable iff (reset) !(pop_valid && replay_valid));
   assert property (@(posedge clk) disable iff (reset) !pop_valid || pop_select == RAYS'(1) << pop_ray);
   assert property (@(posedge clk) disable iff (reset) !push_valid || push_select == RAYS'(1) << push_ray);
-  assert property (@(posedge clk) disable iff (reset) $onehot0(match));
   assert property (@(posedge clk) disable iff (reset) !(pop_commit && is_arrived && !via_buffer_zero && !via_buffer_one));
   assert property (@(posedge clk) disable iff (reset) $onehot0(forward_select));
+  assert property (@(posedge clk) disable iff (reset) $onehot0(forward_source));
+  assert property (@(posedge clk) disable iff (reset) !forward || forward_source == forward_select);
 
 endmodule

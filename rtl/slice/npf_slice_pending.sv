@@ -50,6 +50,9 @@ module npf_slice_pending
   logic [PENDING-1:0][5:0]  entry_slot;
   logic [PENDING-1:0]       ready;
   logic [PENDING-1:0]       ready_next;
+  logic [PENDING-1:0]       arrive;
+  logic                     ready_many;
+  logic                     replay_next;
   logic [PENDING-1:0]       used;
   logic                     space;
 
@@ -77,6 +80,7 @@ module npf_slice_pending
 
   for (genvar i = 0; i < PENDING; i++) begin : g_entry
     logic alloc_here;
+    logic take_here;
     logic load_here;
     logic arrive_here;
     logic demand_here;
@@ -131,13 +135,17 @@ module npf_slice_pending
       end
     end
 
+    // The free entry takes every pop's fields, whether or not the pop allocates it, so that
+    // the late decision only sets the state. A free entry's fields are never read.
+    assign take_here = alloc_probe && space && alloc_index == 3'(i);
+
     always_ff @(posedge entry_clk) begin
-      if (alloc_here) begin
+      if (take_here) begin
         ray_q <= alloc_ray;
       end
-      if (alloc_here || demand_here) begin
-        record_q <= alloc_here ? alloc_record : demand_record;
-        slot_q <= alloc_here ? alloc_slot : demand_slot;
+      if (take_here || demand_here) begin
+        record_q <= take_here ? alloc_record : demand_record;
+        slot_q <= take_here ? alloc_slot : demand_slot;
       end
     end
 
@@ -162,20 +170,29 @@ module npf_slice_pending
     assign demand_ready[i] = state[i] == PEND_DEMAND && !load_here;
     assign ready[i] = state[i] == PEND_READY;
     assign ready_next[i] = state_next[i] == PEND_READY;
+    assign arrive[i] = arrive_here;
     assign used[i] = state[i] != PEND_FREE;
   end
+
+  // Ready entries stay ready unless a replay frees the only one, since an allocation takes a
+  // free entry, a demand a demand entry and an arrival a waiting one. Only the allocation of a
+  // ready entry and the replay come late in the cycle.
+  assign ready_many = (ready & (ready - PENDING'(1))) != '0;
+  assign replay_next = (replay_deliver ? ready_many : (|ready)) || (alloc && alloc_state == PEND_READY) || (|arrive);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       replay_request <= 1'b0;
     end else begin
-      replay_request <= |ready_next;
+      replay_request <= replay_next;
     end
   end
 
   assign busy = |used;
 
   assert property (@(posedge clk) disable iff (reset) !(alloc && !space));
+  assert property (@(posedge clk) disable iff (reset) replay_next == (|ready_next));
+  assert property (@(posedge clk) disable iff (reset) !alloc || alloc_probe);
   assert property (@(posedge clk) disable iff (reset) !(replay_deliver && !(|ready)));
   assert property (@(posedge clk) disable iff (reset) !demand_issue || state[demand_index] == PEND_DEMAND);
 

@@ -25,17 +25,20 @@ module npf_slice_rays
   input  logic [1:0]                         replay_record,
 
   input  logic                               rir_valid,
-  input  logic [1:0]                         rir_bank,
-  input  logic [5:0]                         rir_slot,
+  input  logic [BANKS-1:0]                   rir_search_bank,
+  input  logic [BANKS-1:0][5:0]              rir_search_slot,
   input  logic                               rir_written,
-  output logic                               rir_match,
+  output logic [BANKS-1:0]                   rir_match,
   output logic [5:0]                         rir_ray,
   output logic [1:0]                         rir_record,
 
   input  logic [1:0]                         buffer_valid,
+  input  logic [1:0][1:0]                    buffer_bank,
+  input  logic [1:0][5:0]                    buffer_slot,
   input  logic [1:0][5:0]                    buffer_ray,
   input  logic [1:0][1:0]                    buffer_record,
   input  logic [1:0]                         buffer_written,
+  input  logic [BANKS-1:0]                   bank_forced,
 
   input  logic [RAYS-1:0]                    issue_probe,
   input  logic [RAYS-1:0]                    issue_hit,
@@ -54,6 +57,13 @@ module npf_slice_rays
   output logic [RAYS-1:0][RECORDS-1:0][5:0]  record_slot,
   output logic [RAYS-1:0][RECORDS-1:0]       record_popped,
 
+  output logic [RAYS-1:0]                    top_found,
+  output logic [RAYS-1:0][1:0]               top_state,
+  output logic [RAYS-1:0][1:0]               top_record,
+  output logic [RAYS-1:0][5:0]               top_slot,
+  output logic [RAYS-1:0]                    top_return,
+  output logic [RAYS-1:0][1:0]               top_buffer,
+
   output logic [RAYS-1:0]                    touched,
   output logic [RAYS-1:0]                    eligible,
   output logic [RAYS-1:0][2:0]               candidate_index,
@@ -71,6 +81,16 @@ module npf_slice_rays
 
   for (genvar r = 0; r < RAYS; r++) begin : g_ray
     logic                         pop_here;
+    logic [RECORDS-1:0]           top;
+    logic                         top_any;
+    logic [1:0]                   top_state_here;
+    logic [1:0]                   top_pick;
+    logic [5:0]                   top_slot_here;
+    logic                         top_return_here;
+    logic [1:0]                   top_buffer_here;
+    logic                         top_held;
+    logic                         pop_free_here;
+    logic                         pop_mark_here;
     logic                         push_here;
     logic                         replay_here;
     logic                         issue_here;
@@ -126,8 +146,36 @@ module npf_slice_rays
     logic                         touched_q;
 
     // events on this ray
-    assign pop_here = pop_commit && pop_select[r];
-    assign push_here = push_commit && push_select[r];
+    // record of the top entry, ahead of the lookup's ray select
+    always_comb begin
+      for (int j = 0; j < RECORDS; j++) begin
+        top[j] = state_q[j] != REC_FREE && !popped_q[j] && index_q[j] == 3'(depth_q - 4'd1);
+      end
+      top_state_here = '0;
+      top_pick = '0;
+      top_slot_here = '0;
+      for (int j = 0; j < RECORDS; j++) begin
+        top_state_here = top_state_here | (top[j] ? state_q[j] : 2'd0);
+        top_pick = top_pick | (top[j] ? 2'(j) : 2'd0);
+        top_slot_here = top_slot_here | (top[j] ? slot_q[j] : 6'd0);
+      end
+    end
+
+    assign top_any = |top;
+    assign top_return_here = |(top & return_hit);
+    // An arrived line sits in the buffer entry that names its ray and record.
+    for (genvar e = 0; e < 2; e++) begin : g_buffer
+      assign top_buffer_here[e] = top_state_here == REC_ARRIVED && buffer_valid[e] && buffer_ray[e] == 6'(r) && top_pick == buffer_record[e];
+      assert property (@(posedge clk) disable iff (reset) top_buffer_here[e] == (top_state_here == REC_ARRIVED && buffer_valid[e] && buffer_bank[e] == 2'(r % BANKS) && buffer_slot[e] == top_slot_here));
+    end
+    assign top_held = top_state_here == REC_HELD;
+
+    // The ray's own pop and push outcome, the same as the lookup's but from this ray's
+    // registers, so the lookup's ray select stays off the path into the records.
+    assign pop_here = pop_probe && pop_select[r] && !outstanding_q && depth_q != 4'd0;
+    assign pop_free_here = top_return_here || (|top_buffer_here) || (top_held && !bank_forced[r % BANKS]);
+    assign pop_mark_here = (top_held && bank_forced[r % BANKS]) || (top_state_here == REC_REQUESTED && !top_return_here);
+    assign push_here = push_probe && push_select[r] && (depth_q != 4'd8 || pop_here);
     assign replay_here = replay_free && replay_ray == 6'(r);
     assign issue_here = issue_hit[r];
     assign clear_here = clear_valid && clear_ray == 6'(r);
@@ -135,11 +183,11 @@ module npf_slice_rays
 
     always_comb begin
       for (int j = 0; j < RECORDS; j++) begin
-        release_hit[j] = (pop_here && pop_free && pop_record == 2'(j)) || (replay_here && replay_record == 2'(j));
-        mark_hit[j] = pop_here && pop_mark && pop_record == 2'(j);
+        release_hit[j] = (pop_here && pop_free_here && top[j]) || (replay_here && replay_record == 2'(j));
+        mark_hit[j] = pop_here && pop_mark_here && top[j];
         allocate_hit[j] = issue_here && issue_record == 2'(j);
         written_hit[j] = (buffer_written[0] && buffer_ray[0] == 6'(r) && buffer_record[0] == 2'(j)) || (buffer_written[1] && buffer_ray[1] == 6'(r) && buffer_record[1] == 2'(j));
-        return_hit[j] = rir_valid && rir_bank == 2'(r % BANKS) && state_q[j] == REC_REQUESTED && slot_q[j] == rir_slot;
+        return_hit[j] = rir_valid && rir_search_bank[r % BANKS] && state_q[j] == REC_REQUESTED && slot_q[j] == rir_search_slot[r % BANKS];
       end
     end
 
@@ -295,6 +343,12 @@ module npf_slice_rays
     assign held_record[r] = held_record_q;
     assign held_index[r] = held_index_q;
     assign rir_hits[r] = return_hit;
+    assign top_found[r] = top_any;
+    assign top_state[r] = top_state_here;
+    assign top_record[r] = top_pick;
+    assign top_slot[r] = top_slot_here;
+    assign top_return[r] = top_return_here;
+    assign top_buffer[r] = top_buffer_here;
     assign nonempty[r] = depth_q != 4'd0;
 
     // live records stay below the top, one popped record at most
@@ -304,19 +358,23 @@ module npf_slice_rays
     assert property (@(posedge clk) disable iff (reset) $countones(popped_q & {state_q[3] != REC_FREE, state_q[2] != REC_FREE, state_q[1] != REC_FREE, state_q[0] != REC_FREE}) <= 1);
     assert property (@(posedge clk) disable iff (reset) depth_q <= 4'd8);
     assert property (@(posedge clk) disable iff (reset) !(clear_here && pop_here));
+    assert property (@(posedge clk) disable iff (reset) $onehot0(top));
+    assert property (@(posedge clk) disable iff (reset) pop_here == (pop_commit && pop_select[r]));
+    assert property (@(posedge clk) disable iff (reset) push_here == (push_commit && push_select[r]));
+    assert property (@(posedge clk) disable iff (reset) !pop_here || (pop_free_here == pop_free && pop_mark_here == pop_mark && (!(pop_free || pop_mark) || top_pick == pop_record)));
     assert property (@(posedge clk) disable iff (reset) $onehot0(deepest));
     assert property (@(posedge clk) disable iff (reset) held_any == (|deepest));
     assert property (@(posedge clk) disable iff (reset) !changed[r] || ray_enable);
   end
 
-  // owner of the slot in the return input register
+  // owner of the slot in the return input register, found per bank for the bank's write enable
   always_comb begin
-    rir_match = 1'b0;
+    rir_match = '0;
     rir_ray = '0;
     rir_record = '0;
     for (int r = 0; r < RAYS; r++) begin
       for (int j = 0; j < RECORDS; j++) begin
-        rir_match = rir_match || rir_hits[r][j];
+        rir_match[r % BANKS] = rir_match[r % BANKS] || rir_hits[r][j];
         rir_ray = rir_ray | (rir_hits[r][j] ? 6'(r) : 6'd0);
         rir_record = rir_record | (rir_hits[r][j] ? 2'(j) : 2'd0);
       end

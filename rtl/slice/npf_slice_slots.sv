@@ -67,22 +67,8 @@ module npf_slice_slots
     // first free slot now, and the next one should the register's slot be taken
     assign rest = free_q & ~(SLOTS'(1) << first_slot_q);
 
-    always_comb begin
-      first_any = 1'b0;
-      first_pick = '0;
-      second_any = 1'b0;
-      second_pick = '0;
-      for (int s = SLOTS - 1; s >= 0; s--) begin
-        if (free_q[s]) begin
-          first_any = 1'b1;
-          first_pick = 6'(s);
-        end
-        if (rest[s]) begin
-          second_any = 1'b1;
-          second_pick = 6'(s);
-        end
-      end
-    end
+    assign {first_any, first_pick} = lowest_set(free_q);
+    assign {second_any, second_pick} = lowest_set(rest);
 
     assign bank_enable = reset || alloc_probe[b] || return_here || refresh_q;
 
