@@ -686,11 +686,11 @@ module npf_slice
 
   for (genvar b = 0; b < BANKS; b++) begin : g_slot_check
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assert property (@(posedge slice_clk) disable iff (reset) slot_owners(b, 6'(s)) <= 1);
-      assert property (@(posedge slice_clk) disable iff (reset) slot_owners(b, 6'(s)) == 0 || !slot_free[b][s]);
+      assert property (@(posedge slice_clk) disable iff (reset || !rst_n) slot_owners(b, 6'(s)) <= 1);
+      assert property (@(posedge slice_clk) disable iff (reset || !rst_n) slot_owners(b, 6'(s)) == 0 || !slot_free[b][s]);
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(pop_valid && replay_valid));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) !(pop_valid && replay_valid));
 
 endmodule

@@ -106,8 +106,8 @@ module npf_slice_lines
 
   // Writer of each bank: older entry, younger entry, then the return input register. Selects,
   // addresses and enables come from registers only, so a bank that a pop or replay targets is
-  // read even when the lookup finds no line there, and a return that turns out to be dropped
-  // leaves its bank with a read instead of a write.
+  // read even when the lookup finds no line there. A return that is dropped leaves its bank
+  // off, since no SRAM may be enabled for a slot that waits for nothing.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_busy[b] = (buffer_valid[0] && buffer_bank[0] == 2'(b)) || (buffer_valid[1] && buffer_bank[1] == 2'(b));
@@ -119,7 +119,7 @@ module npf_slice_lines
       return_written[b] = bank_open[b] && return_source[b] && rir_match[b];
       write_go[b] = (bank_open[b] && bank_busy[b]) || return_written[b];
       read_go[b] = bank_read && read_bank == 2'(b);
-      bank_enable[b] = read_here[b] || (bank_open[b] && (bank_busy[b] || return_source[b]));
+      bank_enable[b] = read_here[b] || (bank_open[b] && (bank_busy[b] || return_written[b]));
     end
   end
 
