@@ -38,3 +38,6 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # They are read only while shifting at 100 MHz, which shift mode times, so no functional
 # clock edge captures them outside.
 set_false_path -to [get_ports scan_out*]
+
+# scan_en is held at 0, so the scan inputs reach only scan flop SI pins, which only shift mode uses
+set_false_path -from [get_ports scan_in*]

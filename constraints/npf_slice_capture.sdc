@@ -22,3 +22,6 @@ source $constraints/npf_slice_spine.sdc
 # They are read only while shifting at 100 MHz, which shift mode times, so no functional
 # clock edge captures them outside.
 set_false_path -to [get_ports scan_out*]
+
+# scan_en is held at 0, so the scan inputs reach only scan flop SI pins, which only shift mode uses
+set_false_path -from [get_ports scan_in*]

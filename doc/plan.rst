@@ -138,7 +138,8 @@ Return
    * - j+1
      - west return register
    * - j+2
-     - spine return register, which drives the slice named by the tag
+     - spine return register of the slice's column (one copy for each of the three columns), which drives the
+       slices of that column
    * - j+3
      - slice return input register; the record becomes arrived, forwarding to a pop looked up in this cycle
    * - j+4 and later

@@ -29,10 +29,10 @@ Units
      - 20
      - 0
    * - ``npf_return_path``
-     - west, middle
-     - slice decode and return pin register, spine stage, drop of slice numbers 6 and 7
-     - 1,055
-     - 1,040
+     - west, middle, east
+     - slice decode and return pin register, a spine stage for each column, drop of slice numbers 6 and 7
+     - 2,097
+     - 2,080
    * - ``npf_request_queue`` (6)
      - spine, west
      - spine stage from the slice, two-entry demand and four-entry prefetch queue, credit pulses
@@ -84,7 +84,7 @@ Units
      - 2
      - 0
 
-The top has 5,251 flip-flops, of which 4,975 (94.7%) are behind clock gates. Synthesis removes the upper 16 bits of
+The top has 6,293 flip-flops, of which 6,015 (95.6%) are behind clock gates. Synthesis removes the upper 16 bits of
 the two read data registers, which are constant. ``npf_request_fifo`` is the queue used twice by each request queue,
 and ``npf_round_robin`` the rotating priority used by the arbiter and by the replay tokens.
 
@@ -184,14 +184,23 @@ Returns
      - ``nc_rsp_valid`` high while the ports are open, slice decoded from ``tag[10:8]`` in front of the pin register
    * - j+1
      - return pin register (west edge)
-     - Holds the one-hot slice select, which is the ``wake`` of that slice, and the drop of slices 6 and 7.
+     - Holds the one-hot slice select, which is the ``wake`` of that slice, the column select and the drop of slices
+       6 and 7.
    * - j+2
-     - spine stage (middle)
-     - Drives ``rsp_valid`` of that slice and the shared ``rsp_tag`` and ``rsp_data``. A return to slice 6 or 7 is
-       counted in ``DROPPED_RETURNS`` instead.
+     - column stage (spine next to the slice's column)
+     - Drives ``rsp_valid`` of that slice and the ``rsp_tag`` and ``rsp_data`` shared by the column's two slices. A
+       return to slice 6 or 7 is counted in ``DROPPED_RETURNS`` instead.
    * - j+3
      - slice input register
      - Return taken by the slice.
+
+The spine stage is built three times, once for each column (``u_slice_0`` and ``u_slice_1`` west, 2 and 3 middle, 4 and
+5 east), and each copy sits in the spine next to its column. Its tag and data registers load only for a return to one of
+its two slices, under a clock gate enabled by the column select of the pin register. The wire from the pin register at
+the west edge to a copy crosses up to the whole die with no logic on it, and the copy's wires to its slices are short. A
+single stage for all six slices would leave one of its two hops across most of the die, ending at a slice input, and
+that hop does not fit in the cycle at the slow corner. The two copies beyond the first add 1,040 flip-flops, all of them
+gated.
 
 The ``wake`` of a slice is the OR of two flip-flops, the slice's select in the return pin register at the west end
 and its wake register in the east ingress, which holds the OR of the push, pop and token decodes. Either half can cross
@@ -371,16 +380,17 @@ flip-flops still run, but the ports are already closed, and what they load then 
      - Resets
    * - ``rst_west_n``
      - west end
-     - return pin register, arbiter, output buffer tail, west start-up count
+     - return pin register, west return column stage, arbiter, output buffer tail, west start-up count
    * - ``rst_queue_n`` (6)
      - west end
      - one request queue each, with its spine stage
    * - ``rst_middle_n``
      - middle
-     - return spine stage, dispatch register, delivery merge register
+     - middle return column stage and top drop, dispatch register, delivery merge register
    * - ``rst_east_n``
      - east end
-     - east ingress except the readies, gate of the east output register, east start-up count
+     - east ingress except the readies, east return column stage, gate of the east output register, east start-up
+       count
    * - ``rst_register_n``
      - north, middle
      - configuration registers, handshake resume count, register port start-up count
@@ -418,9 +428,9 @@ the pin registers.
    * - return pin register (tag, data)
      - ``nc_rsp_valid``
      - 520
-   * - return spine stage (tag, data)
-     - pin register valid
-     - 520
+   * - return column stage (tag, data), each of 3
+     - column select in the pin register
+     - 3 x 520
    * - request spine stage, each slice
      - slice ``req_valid``
      - 6 x 57

@@ -65,8 +65,8 @@ module npf (
 
   logic [5:0]        rsp_wake;
   logic [5:0]        rsp_valid;
-  logic [7:0]        rsp_tag;
-  logic [511:0]      rsp_data;
+  logic [2:0][7:0]   rsp_tag;
+  logic [2:0][511:0] rsp_data;
   logic              top_dropped;
 
   logic [5:0]        req_valid;
@@ -196,6 +196,7 @@ module npf (
     .clk          (clk),
     .rst_west_n   (rst_west_n),
     .rst_middle_n (rst_middle_n),
+    .rst_east_n   (rst_east_n),
     .scan_en      (scan_en),
     .run          (run_west),
     .nc_rsp_valid (nc_rsp_valid),
@@ -345,8 +346,8 @@ module npf (
     .replay_request    (replay_request[0]),
     .pend_credit       (pend_credit[0]),
     .rsp_valid         (rsp_valid[0]),
-    .rsp_tag           (rsp_tag),
-    .rsp_data          (rsp_data),
+    .rsp_tag           (rsp_tag[0]),
+    .rsp_data          (rsp_data[0]),
     .req_valid         (req_valid[0]),
     .req_demand        (req_demand[0]),
     .req_addr          (req_addr[0]),
@@ -384,8 +385,8 @@ module npf (
     .replay_request    (replay_request[1]),
     .pend_credit       (pend_credit[1]),
     .rsp_valid         (rsp_valid[1]),
-    .rsp_tag           (rsp_tag),
-    .rsp_data          (rsp_data),
+    .rsp_tag           (rsp_tag[0]),
+    .rsp_data          (rsp_data[0]),
     .req_valid         (req_valid[1]),
     .req_demand        (req_demand[1]),
     .req_addr          (req_addr[1]),
@@ -423,8 +424,8 @@ module npf (
     .replay_request    (replay_request[2]),
     .pend_credit       (pend_credit[2]),
     .rsp_valid         (rsp_valid[2]),
-    .rsp_tag           (rsp_tag),
-    .rsp_data          (rsp_data),
+    .rsp_tag           (rsp_tag[1]),
+    .rsp_data          (rsp_data[1]),
     .req_valid         (req_valid[2]),
     .req_demand        (req_demand[2]),
     .req_addr          (req_addr[2]),
@@ -462,8 +463,8 @@ module npf (
     .replay_request    (replay_request[3]),
     .pend_credit       (pend_credit[3]),
     .rsp_valid         (rsp_valid[3]),
-    .rsp_tag           (rsp_tag),
-    .rsp_data          (rsp_data),
+    .rsp_tag           (rsp_tag[1]),
+    .rsp_data          (rsp_data[1]),
     .req_valid         (req_valid[3]),
     .req_demand        (req_demand[3]),
     .req_addr          (req_addr[3]),
@@ -501,8 +502,8 @@ module npf (
     .replay_request    (replay_request[4]),
     .pend_credit       (pend_credit[4]),
     .rsp_valid         (rsp_valid[4]),
-    .rsp_tag           (rsp_tag),
-    .rsp_data          (rsp_data),
+    .rsp_tag           (rsp_tag[2]),
+    .rsp_data          (rsp_data[2]),
     .req_valid         (req_valid[4]),
     .req_demand        (req_demand[4]),
     .req_addr          (req_addr[4]),
@@ -540,8 +541,8 @@ module npf (
     .replay_request    (replay_request[5]),
     .pend_credit       (pend_credit[5]),
     .rsp_valid         (rsp_valid[5]),
-    .rsp_tag           (rsp_tag),
-    .rsp_data          (rsp_data),
+    .rsp_tag           (rsp_tag[2]),
+    .rsp_data          (rsp_data[2]),
     .req_valid         (req_valid[5]),
     .req_demand        (req_demand[5]),
     .req_addr          (req_addr[5]),
