@@ -84,6 +84,7 @@ $(FLOW_LEVELS:%=picture-%): picture-%: build/%/placed.def
 	  PICTURE_WIDTH=$(PICTURE_WIDTH_$*) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/flow/picture.log 2>&1 \
 	  || { tail build/$*/flow/picture.log; exit 1; }
+	convert $(IMAGE_DIR)/$*_placed.png -resize 1000x $(IMAGE_DIR)/$*_placed_small.png
 
 $(FLOW_LEVELS:%=build/%/placed_report.txt): build/%/placed_report.txt: build/%/placed.odb flow/report_place.tcl
 	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \

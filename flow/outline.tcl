@@ -1,7 +1,7 @@
 # tclsh outline.tcl slice|top die, or tclsh outline.tcl report x
 
-# placed and repaired standard cells with taps, in um2 (slice-r01)
-set placed_cell_area 8110.0
+# placed and repaired standard cells with taps, in um2 (slice-r05)
+set placed_cell_area 9154.5
 
 set line_macro_area [expr {33.25 * 46.8}]
 set stack_macro_area [expr {8.36 * 33.6}]

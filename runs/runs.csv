@@ -8,3 +8,6 @@ top-r01,npf,placement with setup repair,-315.6,-15988.4,-1.5,,,293246.3,72.93
 top-r02,npf,placement with setup repair,-404.4,-12871.2,0.1,,,293246.3,72.91
 top-r03,npf,placement with setup repair,-148.9,-4521.9,4.7,,,293246.3,72.91
 top-r04,npf,placement with setup repair,-148.9,-4521.9,4.7,,,293246.3,72.91
+slice-r05,npf_slice,placement with setup repair,9.7,0.0,4.4,,,35021.4,64.89
+slice-r06,npf_slice,placement with setup repair,12.6,0.0,6.2,,,36710.1,61.48
+top-r05,npf,placement with setup repair,27.0,0.0,2.7,,,305108.5,73.62
