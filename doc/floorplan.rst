@@ -47,10 +47,14 @@ exact one, the one nearer 62% is taken.
    * - slice-r02 to slice-r04
      - 8,110, measured in slice-r01
      - 247.536 x 141.480
-     - 62.34%, 62.81%, 62.99% (slice-r04: 8,488.2 um2)
+     - 62.34%, 62.81%, 62.99% (slice-r04: 8,488.2 um2); slice-r05 64.89% after the
+       timing rework (9,154.5 um2)
+   * - slice-r06
+     - 9,154.5, measured in slice-r05
+     - 252.720 x 145.260
+     - 61.48% (8,996.5 um2)
 
-The figure of slice-r04 would give 248.832 x 142.560 um at 62.2%. The outline is derived
-once more from the final netlist and frozen with the RTL.
+The outline is derived once more from the final netlist and frozen with the RTL.
 
 Line macros
 ~~~~~~~~~~~
@@ -69,8 +73,8 @@ every macro pin lies on an M4 track.
 Each channel must hold a facing pair of stack macros at its north end with a row of at
 least 14 um between them, because a shorter row piece beside a macro gets no tap:
 2 x 8.36 + 2 x 1.08 (row halo) + 14 = 32.88 um, 33.264 um on the width grid. The two side
-spans take the rest of the width, 23.76 um each in slice-r04. The line macros then cover
-133 um of the 247.5 um south edge.
+spans take the rest of the width. The line macros then cover 133 um of the 252.7 um south
+edge (slice-r06).
 
 Stack macros
 ~~~~~~~~~~~~
@@ -146,10 +150,10 @@ Block
      - Size (um)
      - Contents
    * - Die
-     - 765.936 x 382.860 (ratio 2.001)
+     - 781.488 x 390.420 (ratio 2.002, top-r05)
      - core equal to the die
    * - Slices
-     - 247.536 x 141.480 each
+     - 252.720 x 145.260 each
      - ``u_slice_0``/``1`` west, ``2``/``3`` middle, ``4``/``5`` east; even numbers in
        the north row (R0), odd in the south row (MX)
    * - Plain channels

@@ -171,7 +171,7 @@ south-row slices MX, so every slice's bus pins face the spine.
      - Size
      - Contents
    * - slices
-     - 3 columns x 2 rows, about 237 x 134 um each (planned)
+     - 3 columns x 2 rows, 252.7 x 145.3 um each (placed run slice-r06; 237 x 134 um planned)
      - six ``npf_slice`` partitions
    * - spine
      - full width, 80 um high
