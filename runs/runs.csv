@@ -12,3 +12,4 @@ slice-r05,npf_slice,placement with setup repair,9.7,0.0,4.4,,,35021.4,64.89
 slice-r06,npf_slice,placement with setup repair,12.6,0.0,6.2,,,36710.1,61.48
 top-r05,npf,placement with setup repair,27.0,0.0,2.7,,,305108.5,73.62
 slice-r06-grt,npf_slice,global route (failed with overflow),,,,73363,,36710.1,67.0
+slice-r07-grt,npf_slice,global route (failed with overflow),,,,78812,,36710.1,

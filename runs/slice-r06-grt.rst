@@ -27,8 +27,13 @@ two channels and above the back-to-back middle pair of line macros, where the ra
 and their 64-way selects sit. The total wire length is 1.43 m. Average use is under 60%
 on every layer, so the fault is where the wires go, not their sum.
 
+A second try (slice-r07-grt) placed the same netlist at a placement density of 0.40 in
+place of 0.60 and routed it the same way. It spread the cells and lengthened the wires,
+and did not help: 78,812 overflows, 31% of the die above capacity, up to 291% near
+(88.9, 124.3) um, beside the second stack macro. Spreading alone is therefore ruled out.
+
 What follows: the slice's logic must spread over more of its area and its wires must get
 a way out of the region above the middle macros. The next run is to try, each at global
 route, a floorplan with the stack macros moved off the north edge beside the channels,
-placement blockages and a lower placement density over the middle, and the records'
+placement blockages over the middle, and the records'
 selects pipelined so that they do not converge on one spot; utilization stays at 62%.
