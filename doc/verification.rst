@@ -179,6 +179,10 @@ The directed cases run in this order:
      - Expected
    * - Push offered from a 15 ns ``rst_n`` on, and a pop of the same ray in the next cycle
      - The push is taken in the first ready cycle and its line delivered (R6).
+   * - C = 4, D = 4: four entries pushed on every one of the 384 rays with their lines held, so that the sixteen rays
+       of each line bank (ray bits 1 to 0) fill its 64 slots in every slice, then the lines returned and every entry
+       popped
+     - Every entry is requested within 1,000 cycles of its push, and every popped entry gets its own line.
    * - Scan candidate kept across a pop while demands hold the issue stage (pipeline model case, one slice, C = 1,
        D = 2, node cache stalled)
      - Both pops delivered with their own lines, one request for each node.

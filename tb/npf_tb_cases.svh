@@ -551,9 +551,107 @@
     wait_delivered(ray);
   endtask
 
+  // every line bank of every slice fills its 64 slots: the sixteen rays of a bank hold four lines each
+  logic [63:0] fill_entry [RAYS][4];
+  longint fill_pushed [RAYS][4];
+
+  // the slices in turn, so that requests of all slices are due at once
+  function automatic int fill_ray_at(int index);
+    return (index % 6) * 64 + index / 6;
+  endfunction
+
+  task automatic case_bank_fill();
+    longint pops_before;
+    longint at;
+    int next;
+    set_register(ADDR_CREDIT_LIMIT, 4);
+    set_register(ADDR_SCAN_DISTANCE, 4);
+    for (int ray = 0; ray < RAYS; ray++) begin
+      while (model.depth[ray] > 0) begin
+        pop_now(ray);
+        wait_delivered(ray);
+      end
+    end
+    wait_quiet(20);
+
+    // four entries a ray, one push a cycle, every line held back
+    for (int depth = 0; depth < 4; depth++) begin
+      for (int index = 0; index < RAYS; index++) begin
+        int ray;
+        logic [63:0] entry;
+        ray = fill_ray_at(index);
+        entry = new_entry();
+        u_nc.hold(entry[63:16]);
+        fill_entry[ray][depth] = entry;
+        @(negedge clk);
+        while (!tu_push_ready) begin
+          @(negedge clk);
+        end
+        tu_push_valid = 1;
+        tu_push_ray = 9'(ray);
+        tu_push_entry = entry;
+        fill_pushed[ray][depth] = cycle;
+      end
+    end
+    @(negedge clk);
+    tu_push_valid = 0;
+
+    // each ray has all four credits free from its pushes on
+    for (int depth = 0; depth < 4; depth++) begin
+      for (int index = 0; index < RAYS; index++) begin
+        int ray;
+        logic [47:0] address;
+        ray = fill_ray_at(index);
+        address = fill_entry[ray][depth][63:16];
+        while (!addr_requests.exists(address) && cycle < fill_pushed[ray][depth] + 1000) begin
+          @(negedge clk);
+        end
+        if (!addr_requests.exists(address)) begin
+          fail($sformatf("entry %h of ray %0d at depth %0d, pushed in cycle %0d with C = 4 and D = 4, not requested within 1000 cycles",
+                         fill_entry[ray][depth], ray, depth, fill_pushed[ray][depth]));
+        end
+      end
+    end
+
+    // top entries return first, one a cycle
+    at = cycle + 2;
+    for (int depth = 3; depth >= 0; depth--) begin
+      for (int index = 0; index < RAYS; index++) begin
+        u_nc.release_at(fill_entry[fill_ray_at(index)][depth][63:16], at);
+        at++;
+      end
+    end
+    u_nc.release_all(at);
+
+    // every ray pops its four entries, each once its line has returned
+    pops_before = model.pops_taken;
+    next = 0;
+    while (model.pops_taken - pops_before < RAYS * 4 && cycle < at + 2000) begin
+      @(negedge clk);
+      tu_pop_valid = 0;
+      for (int i = 0; i < RAYS; i++) begin
+        int ray;
+        ray = fill_ray_at((next + i) % RAYS);
+        if (model.depth[ray] > 0 && !model.waiting[ray] && addr_returned.exists(model.top(ray)[63:16])) begin
+          tu_pop_valid = 1;
+          tu_pop_ray = 9'(ray);
+          next = (next + i + 1) % RAYS;
+          break;
+        end
+      end
+    end
+    @(negedge clk);
+    tu_pop_valid = 0;
+    if (model.pops_taken - pops_before < RAYS * 4) begin
+      fail($sformatf("bank fill: %0d of %0d pops taken", model.pops_taken - pops_before, RAYS * 4));
+    end
+    wait_all_delivered();
+  endtask
+
   task automatic run_cases();
     pop_age_limit = 2000;
     case_after_reset();
+    case_bank_fill();
     case_model_demand_busy();
     case_model_stale_row();
     case_pop_return_offsets();
