@@ -3,7 +3,7 @@ slice-r06
 
 Placement of the slice after its timing rework (log-depth first-free and round-robin
 trees, per-ray lookup results, settings delayed a cycle) and the fix that keeps a
-dropped return's bank off, made by ``make place-npf_slice`` at commit 5d05fc2. The
+dropped return's bank off, made by ``make place-npf_slice`` with the files of commit 5c312e9. The
 netlist has 55,723 cells and 8,840 flip-flops.
 
 slice-r05 placed an earlier state of the same rework in the outline of slice-r01 and

@@ -2,7 +2,7 @@ top-r05
 =======
 
 Placement of the top with a return spine register for each slice column, on the views of
-slice-r06, made by ``make place-npf`` at commit 5d05fc2 (14,819 cells, 6,293
+slice-r06, made by ``make place-npf`` with the files of commit 5c312e9 (14,819 cells, 6,293
 flip-flops). The die follows the new slice outline: 781.488 x 390.420 um.
 
 In the run before (on the views of slice-r05, one return stage for all six slices) the
