@@ -5,6 +5,7 @@ LEVELS := npf_slice npf
 
 include tools/tools.mk
 -include flow/flow.mk
+include tools/checks.mk
 
 .PHONY: all model bench shares ci clean
 
