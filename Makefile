@@ -6,6 +6,7 @@ LEVELS := npf_slice npf
 include tools/tools.mk
 -include flow/flow.mk
 include tools/checks.mk
+include tools/eqcheck.mk
 
 .PHONY: all model bench shares ci clean
 
