@@ -59,31 +59,35 @@ The outline is derived once more from the final netlist and frozen with the RTL.
 Line macros
 ~~~~~~~~~~~
 
-A line macro has all 521 signal pins on one 46.8 um edge on M4 and blocks M1 to M4. The
-eight of them stand in four columns of two against the south edge, so that their pin
-edges run north from the spine edge. From west to east the columns are MY, R0, MY and R0:
-the first two face each other across channel 0, the middle two stand back to back, and
-the last two face each other across channel 1. Channel 0 faces the low halves of all four
-banks and channel 1 the high halves, so each bit of a line enters (``rsp_data``) and leaves
-(``line_data``) the slice through a single channel, where its write buffer, read register
-and hold buffers sit. The lower macro of a column stands on the core edge and the upper
-one at 47.52 um, the first origin above it on the 2.16 um grid of rows and M4 tracks, so
-every macro pin lies on an M4 track.
+A line macro has all 521 signal pins on one 46.8 um edge on M4 and blocks M1 to M4. Its
+256 read data pins fill every M4 track of the lowest 12.3 um of that edge, and its 256
+write data pins every track from 19.5 to 31.8 um. The eight macros stand in four columns of
+two against the south edge, so that their pin edges run north from the spine edge. From
+west to east the columns are MY, R0, MY and R0: the first two face each other across
+channel 0, the middle two stand back to back, and the last two face each other across
+channel 1. Channel 0 faces the low halves of all four banks and channel 1 the high halves,
+so each bit of a line enters (``rsp_data``) and leaves (``line_data``) the slice through a
+single channel, where its return register, write buffer, output register and hold buffers
+sit. The lower macro of a column stands on the core edge and the upper one at 47.52 um, the
+first origin above it on the 2.16 um grid of rows and M4 tracks, so every macro pin lies on
+an M4 track.
 
-Each channel must hold a facing pair of stack macros at its north end with a row of at
-least 14 um between them, because a shorter row piece beside a macro gets no tap:
-2 x 8.36 + 2 x 1.08 (row halo) + 14 = 32.88 um, 33.264 um on the width grid. The two side
-spans take the rest of the width. The line macros then cover 133 um of the 252.7 um south
-edge (slice-r06).
+A channel carries four macros' data pins, two on each side and two high, and the 512 pins
+of its mouth, so it takes all the width that the spans leave. A row piece shorter than
+14 um beside a macro gets no tap, which sets the spans: the west span is 14 um of rows and
+a halo (15.120 um on the width grid), and the east span holds the stack macros and 14 um
+of rows beside them (24.624 um). The channels are then 39.744 um wide.
 
 Stack macros
 ~~~~~~~~~~~~
 
-The four stack macros stand against the north edge at the far ends of the two channels,
-MY and R0 in turn, so that each pair's pins face each other over its lanes. Their origin
-goes down to the next M4 track, which leaves a strip lower than one row above them. They
-stand beside the line columns, never above them, because 93.6 + 33.6 um leaves too little
-height over a column for rows.
+The four stack macros stand in one column against the east core edge, R0, from the north
+edge down, 2.16 um apart. A stack macro's 211 pins lie on its west edge, so they face the
+east span. Pushes, pops
+and the delivered entry run through the east span's pins, and the lanes sit beside the
+macros. An earlier floorplan put a facing pair at the north end of each channel, where the
+two middle ones walled in the ray table over the middle line columns on M1 to M4, and
+global routing overflowed there (runs/slice-r06-grt.rst, runs/slice-r08-grt.rst).
 
 Keep-outs
 ~~~~~~~~~
@@ -113,7 +117,7 @@ M5 supply straps.
      - ``rsp_data[255:0]`` and ``line_data[255:0]``, interleaved
    * - Mouth of channel 1
      - ``rsp_data[511:256]`` and ``line_data[511:256]``, interleaved
-   * - East span
+   * - East span, west of the stack macros
      - ``wake``, ``push_*``, ``pop_*``, ``replay_*``, ``pend_credit``, ``line_valid``,
        ``line_ray``, ``line_entry``
 

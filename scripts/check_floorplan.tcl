@@ -305,18 +305,18 @@ if {$level eq "npf_slice"} {
     pass "macros: line columns checked"
   }
 
-  # stack macros: along the north edge, pins facing in pairs
+  # stack macros: one column at the east edge, R0 so that their pins face west
   set stacks [lsort -integer -index 1 $stacks]
   if {[llength $stacks] != 4} {
     fail "macros: [llength $stacks] stack macros, not 4"
   } else {
-    foreach entry $stacks orient {MY R0 MY R0} {
+    foreach entry $stacks {
       set inst [lindex $entry 0]
-      if {[$inst getOrient] ne $orient} {
-        fail "macros: [$inst getName] is [$inst getOrient], planned $orient"
+      if {[$inst getOrient] ne "R0"} {
+        fail "macros: [$inst getName] is [$inst getOrient], planned R0"
       }
-      if {[$core yMax] - [[$inst getBBox] yMax] >= 270} {
-        fail "macros: [$inst getName] does not stand at the north edge"
+      if {[$core xMax] - [[$inst getBBox] xMax] >= 54} {
+        fail "macros: [$inst getName] does not stand at the east edge"
       }
     }
     pass "macros: stack macros checked"

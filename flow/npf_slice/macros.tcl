@@ -44,20 +44,25 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
-# A row piece shorter than 14 um beside a macro gets no tap, so the channel at whose
-# north end a facing pair of stack macros stands keeps at least 14 um of rows between them.
+# The stack macros stand at the east core edge, so the east span holds them and the rows
+# beside them, and the west span only rows beside the first line column. A row piece
+# shorter than 14 um beside a macro gets no tap, which sets both spans; the two channels
+# take the rest of the width.
 set halo [expr {$::env(MACRO_ROWS_HALO_X)}]
-set channel_width [snap_up [expr {2 * $stack_width + 2 * $halo + 14.0}] 0.432]
-set span_width [snap_down [expr {($core_width - 4 * $line_width - 2 * $channel_width) / 2}] 0.432]
-if {$span_width - $halo < 14.0} {
-  utl::error FLW 903 "side spans of $span_width um leave rows under 14 um"
-}
+set west_span [snap_up [expr {14.0 + $halo}] 0.432]
+set east_span [snap_up [expr {$stack_width + 2 * $halo + 14.0}] 0.432]
+set channel_width [snap_down [expr {($core_width - 4 * $line_width - $west_span - $east_span) / 2}] 0.432]
 
 # line macros: four columns against the south edge, facing pairs across two channels
-set column_left {}
-foreach offset [list 0 [expr {$line_width + $channel_width}] [expr {2 * $line_width + $channel_width}] \
-    [expr {3 * $line_width + 2 * $channel_width}]] {
-  lappend column_left [snap_up [expr {$core_left + $span_width + $offset}] 0.432]
+# The middle columns stand back to back one grid step apart, because the macros' widths
+# are off the 0.432 um grid and a smaller gap breaks metal spacing between their obstructions.
+set column_left [list [snap_up [expr {$core_left + $west_span}] 0.432]]
+foreach gap [list $channel_width 0.1 $channel_width] {
+  lappend column_left [snap_up [expr {[lindex $column_left end] + $line_width + $gap}] 0.432]
+}
+set east_rows [expr {$core_left + $core_width - $stack_width - [lindex $column_left end] - $line_width - 2 * $halo}]
+if {$east_rows < 14.0} {
+  utl::error FLW 903 "the east span leaves rows of $east_rows um beside the stack macros"
 }
 set column_orient {MY R0 MY R0}
 set upper_bottom [snap_up [expr {$core_bottom + $line_height}] 2.16]
@@ -74,18 +79,19 @@ foreach left $column_left orient $column_orient pair $column_macros {
   place_macro -macro_name [lindex $pair 1] -location [list $left $upper_bottom] -orientation $orient -exact
 }
 
-# stack macros: against the north edge at the channels' far ends, pins facing
-# The origin goes down to the next M4 track, which leaves a strip under one row above
-# them, too low for a row; it lies between rows.
-set stack_bottom [snap_down [expr {$core_top - $stack_height}] 0.048]
-set stack_left [list \
-  [snap_up [expr {[lindex $column_left 0] + $line_width}] 0.432] \
-  [snap_down [expr {[lindex $column_left 1] - $stack_width}] 0.432] \
-  [snap_up [expr {[lindex $column_left 2] + $line_width}] 0.432] \
-  [snap_down [expr {[lindex $column_left 3] - $stack_width}] 0.432]]
-foreach stack {0 1 2 3} left $stack_left orient {MY R0 MY R0} {
-  place_macro -macro_name [dict get $stack_macros $stack] -location [list $left $stack_bottom] \
-    -orientation $orient -exact
+# stack macros: a column at the east core edge from the north edge down
+# A stack macro's pins lie on its west edge under R0, so they face the span.
+# Stacked at the channels' north ends they walled in the ray table over the middle line
+# columns, and global routing overflowed there (slice-r06-grt). The east edge is next to
+# the push, pop and entry pins that they serve.
+set core_right [expr {$core_left + $core_width}]
+set stack_left [snap_down [expr {$core_right - $stack_width}] 0.054]
+set stack_top $core_top
+foreach stack {0 1 2 3} {
+  set stack_bottom [snap_down [expr {$stack_top - $stack_height}] 0.048]
+  place_macro -macro_name [dict get $stack_macros $stack] -location [list $stack_left $stack_bottom] \
+    -orientation R0 -exact
+  set stack_top [expr {$stack_bottom - 2 * $halo}]
 }
 
 foreach inst [$block getInsts] {

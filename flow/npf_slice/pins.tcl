@@ -35,7 +35,15 @@ set die_left [expr {[$die xMin] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
 set ::die_bottom [expr {[$die yMin] / double($dbu)}]
 set west_span [list [expr {$die_left + 1.0}] [expr {$line_left - $halo}]]
-set east_span [list [expr {$line_right + $halo}] [expr {$die_right - 1.0}]]
+# the east span ends before the stack macros' column
+set east_end [expr {$die_right - 1.0}]
+foreach inst [$block getInsts] {
+  set left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  if {[[$inst getMaster] isBlock] && $left > $line_right} {
+    set east_end [expr {min($east_end, $left - $halo)}]
+  }
+}
+set east_span [list [expr {$line_right + $halo}] $east_end]
 
 # supply straps on M5, which pins on M5 must clear
 set strap_spacing 0.072
