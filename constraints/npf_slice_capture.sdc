@@ -16,6 +16,7 @@ source $constraints/npf_slice_sram.sdc
 source /opt/signoff/sdc.tcl
 
 set spine_budget 500
+set gate_budget 320
 source $constraints/npf_slice_spine.sdc
 
 # scan outputs

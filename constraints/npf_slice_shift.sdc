@@ -13,6 +13,7 @@ source $constraints/npf_slice_sram.sdc
 source /opt/signoff/sdc.tcl
 
 set spine_budget 5000
+set gate_budget 5000
 source $constraints/npf_slice_spine.sdc
 
 # test controls

@@ -147,12 +147,22 @@ Of the 808 ps that remain after uncertainty, the budget gives 500 ps (60% of the
    * - Ports
      - func and capture
      - shift
-   * - every port but ``clk``, ``scan_en`` and ``test_mode``
+   * - ``push_valid``, ``pop_valid``, ``rsp_valid``
+     - 320
+     - 5000
+   * - every other port but ``clk``, ``scan_en`` and ``test_mode``
      - 500
      - 5000
    * - ``scan_en``, ``test_mode``
      - case analysis
      - 5000
+
+The valids of pushes, pops and returns enable the clock gates of their input registers in
+the same cycle. A gate drives a branch of several hundred registers, so its clock arrives
+ahead of theirs by the branch's depth: 282 ps for the return gate in slice-r08, whose
+return register is split over both channels. Against a 500 ps budget that path missed by
+112 ps after the tree, so these three inputs leave 320 ps outside. The top drives them
+from its dispatch and return registers in the spine, next to the slice edge.
 
 The least delay is 0 both ways, since a top register may stand right at a slice pin. In shift a slice's scan ports
 meet the top's scan ports through the top's own wiring from the north pins, at most about 900 um (400 ps). So the slice

@@ -27,11 +27,19 @@ name = "capture"
 sdc = ["constraints/npf_slice_capture.sdc"]
 
 # slice ports against the spine (Brownsea-NPF constraints, section Slice budgets)
+# The valids that enable the input registers' clock gates leave 0.32 ns outside, the
+# other ports 0.5 ns.
 [[timing.port]]
 name = ["*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "wake", "push_ray*", "push_entry*", "pop_ray*", "replay_valid", "rsp_tag*", "rsp_data*",
+  "demand_credit", "prefetch_credit", "scan_in*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["*"]
