@@ -100,9 +100,15 @@ otherwise counts as placed outside rows.
 Pins
 ~~~~
 
-All 1,279 signal pins are on the south edge, on M3 and M5, each pin on every second track
-of its layer so that neighbours keep a free track for their first via. M5 pins avoid the
-M5 supply straps.
+All 1,279 signal pins are on the south edge, on M3, each pin on every second track so that
+neighbours keep a free track for their first via. The widest group, a channel mouth of
+512 pins, takes 512 of its 516 places. An earlier placement used M5 as well, and the
+top's router found no access to 284 of its 526 M5 pins through the slice's abstract.
+
+The abstract from the router blocks every used layer over the whole slice, pins included,
+so ``flow/abstract_pins.py`` opens a notch in the obstruction of the pin's layer in front
+of each pin, a track wider than the pin on each side. Since the pins stand on every second
+track, a notch holds only the pin's own metal.
 
 .. list-table::
    :header-rows: 1

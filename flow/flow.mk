@@ -29,7 +29,7 @@ FLOW_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
 FLOW_LEFS_npf = build/npf_slice/views/npf_slice.lef
 
-.PHONY: FORCE $(FLOW_LEVELS:%=place-%) views-npf_slice $(FLOW_LEVELS:%=check-floorplan-%) \
+.PHONY: FORCE $(FLOW_LEVELS:%=place-%) $(FLOW_LEVELS:%=route-%) views-npf_slice $(FLOW_LEVELS:%=check-floorplan-%) \
   $(FLOW_LEVELS:%=picture-%) $(FLOW_LEVELS:%=report-%)
 $(FLOW_LEVELS:%=place-%): place-%: build/%/placed.odb build/%/placed.def
 views-npf_slice: $(SLICE_VIEW_FILES)
@@ -55,22 +55,46 @@ $(FLOW_LEVELS:%=build/%/placed.odb): build/%/placed.odb: build/%/placed.digest
 $(FLOW_LEVELS:%=build/%/placed.def): build/%/placed.def: build/%/placed.odb
 	$(call ROUTER_WRITE_DEF,$<,$@) > build/$*/flow/placed_def.log 2>&1 || { tail build/$*/flow/placed_def.log; exit 1; }
 
-# slice views for the top
-# One corner a session, with TIMING_VIEW=1 so that the constraints carry no driving cells.
-build/npf_slice/views/views.digest: FORCE
-	@mkdir -p $(@D)
-	@{ $(ROUTER) -version; cat $(FLOW_SCRIPTS) | sha256sum; \
-	  sha256sum $(sort flow/write_views.tcl flow/npf_slice/config.mk $(FLOW_CONSTRAINTS_npf_slice)); } > $@.new
+# clock tree, routing and the final layout
+# The stages after placement restart from the tree when only their own hooks change; the
+# placed stage's results stay in the work folder.
+FLOW_ROUTE_INPUTS = flow/cts_post.tcl
+FINAL_FILES = final.odb final.def final.gds final.v final.spef
+$(FLOW_LEVELS:%=route-%): route-%: $(addprefix build/%/,$(FINAL_FILES))
+
+$(FLOW_LEVELS:%=build/%/final.digest): build/%/final.digest: build/%/placed.digest FORCE
+	@{ cat build/$*/placed.digest; sha256sum $(FLOW_ROUTE_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SLICE_VIEW_FILES) &: build/npf_slice/placed.odb build/npf_slice/views/views.digest
+$(FLOW_LEVELS:%=build/%/final.odb): build/%/final.odb: build/%/final.digest build/%/placed.odb
+	rm -f $(addprefix build/$*/,$(FINAL_FILES))
+	rm -f $(call flow_results,$*)/[456]_* $(call flow_logs,$*)/[456]_*
+	$(call flow_make,$*) finish > build/$*/flow/finish.log 2>&1 || { tail -30 build/$*/flow/finish.log; exit 1; }
+	for suffix in def gds v spef odb; do cp $(call flow_results,$*)/6_final.$$suffix build/$*/final.$$suffix; done
+
+# the other final files come with the database
+define final_file
+build/$(1)/final.$(2): build/$(1)/final.odb
+	@test -f $$@
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach suffix,def gds v spef,$(eval $(call final_file,$(level),$(suffix)))))
+
+# slice views for the top, from the final layout and its extracted parasitics
+# One corner a session, with TIMING_VIEW=1 so that the constraints carry no driving cells.
+build/npf_slice/views/views.digest: build/npf_slice/final.digest FORCE
+	@mkdir -p $(@D)
+	@{ cat build/npf_slice/final.digest; sha256sum $(sort flow/write_views.tcl flow/abstract_pins.py); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SLICE_VIEW_FILES) &: build/npf_slice/final.odb build/npf_slice/views/views.digest
 	rm -f $(SLICE_VIEW_FILES)
 	for corner in slow typical fast; do \
 	  $(call flow_make,npf_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner TIMING_VIEW=1 > build/npf_slice/flow/views_$$corner.log 2>&1 \
 	    || { tail -30 build/npf_slice/flow/views_$$corner.log; exit 1; }; \
 	done
-	cp $(addprefix $(call flow_results,npf_slice)/,$(notdir $(SLICE_VIEW_FILES))) build/npf_slice/views/
+	cp $(addprefix $(call flow_results,npf_slice)/,$(notdir $(filter %.lib,$(SLICE_VIEW_FILES)))) build/npf_slice/views/
+	python3 flow/abstract_pins.py $(call flow_results,npf_slice)/npf_slice_abstract.lef build/npf_slice/views/npf_slice.lef
 
 # checks, pictures and reports of the placed levels
 $(FLOW_LEVELS:%=check-floorplan-%): check-floorplan-%: build/%/placed.def
@@ -91,3 +115,4 @@ $(FLOW_LEVELS:%=build/%/placed_report.txt): build/%/placed_report.txt: build/%/p
 	  > build/$*/flow/report_place.log 2>&1 || { tail -30 build/$*/flow/report_place.log; exit 1; }
 	sed -n '/^placed:/,$$p' $(call flow_logs,$*)/report_place.log > $@
 	@grep '^placed:\|^worst slack\|^tns' $@
+

@@ -13,3 +13,6 @@ slice-r06,npf_slice,placement with setup repair,12.6,0.0,6.2,,,36710.1,61.48
 top-r05,npf,placement with setup repair,27.0,0.0,2.7,,,305108.5,73.62
 slice-r06-grt,npf_slice,global route (failed with overflow),,,,73363,,36710.1,67.0
 slice-r07-grt,npf_slice,global route (failed with overflow),,,,78812,,36710.1,
+slice-r08-grt f3,npf_slice,global route (stack macros at the east edge; density 0.60),,,,6218,,36710.1,
+slice-r08-grt f3,npf_slice,global route (as above; density 0.55),,,,2081,,36710.1,
+slice-r08,npf_slice,GDS (netlist of slice-r06; project clock tree settings),-11.5,-1237.4,,1752,8,36710.1,64.8

@@ -51,6 +51,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/../place_repair.tcl
 
+# clock tree
+# The slices' clock pins are sinks whose insertion delay the timing views give, so the
+# tree balances the top's registers against the slices' registers.
+export CTS_ARGS = -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC := $(SDC_FILE)
+export POST_CTS_TCL = $(TOP_DIR)/../cts_post.tcl
+export HOLD_SLACK_MARGIN = 15
+
 # routing: M7 alone over the slices, M8 and M9 for the grid
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

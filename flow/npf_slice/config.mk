@@ -44,11 +44,20 @@ export POST_FLOORPLAN_TCL = $(SLICE_DIR)/../scan/insert.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/../scan/stitch.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/../place_repair.tcl
+
+# clock tree
+# Skew is bounded, since the tree builder would otherwise spend it on data paths, and the
+# registers at the ports must stay within 30 ps of their mean arrival.
+export CTS_ARGS = -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC := $(SDC_FILE)
+export POST_CTS_TCL = $(SLICE_DIR)/../cts_post.tcl
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export MIN_ROUTING_LAYER = M2

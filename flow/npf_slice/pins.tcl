@@ -45,52 +45,21 @@ foreach inst [$block getInsts] {
 }
 set east_span [list [expr {$line_right + $halo}] $east_end]
 
-# supply straps on M5, which pins on M5 must clear
-set strap_spacing 0.072
-set ::straps {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
-        continue
-      }
-      lappend ::straps [list [expr {[$box xMin] / double($dbu) - $strap_spacing}] \
-        [expr {[$box xMax] / double($dbu) + $strap_spacing}]]
-    }
-  }
-}
-
-# Pins take every second track of M3 and M5, so that neighbours on a layer keep a free
-# track between them for their first via.
+# Pins take every second M3 track, so that neighbours keep a free track between them for
+# their first via. M3 alone, because through the abstract's openings the top's router
+# found no access to 284 of the 526 pins that an earlier placement put on M5.
 proc edge_slots {span} {
-  global straps
   lassign $span left right
+  set offset 0.009
+  set step [expr {2 * 0.036}]
   set slots {}
-  foreach {layer offset pitch} {M3 0.009 0.036 M5 0.012 0.048} {
-    set step [expr {2 * $pitch}]
-    set x [expr {$offset + ceil(($left - $offset) / $step) * $step}]
-    for {} {$x <= $right} {set x [expr {$x + $step}]} {
-      set blocked 0
-      if {$layer eq "M5"} {
-        foreach strap $straps {
-          if {$x + 0.012 > [lindex $strap 0] && $x - 0.012 < [lindex $strap 1]} {
-            set blocked 1
-            break
-          }
-        }
-      }
-      if {!$blocked} {
-        lappend slots [list [format %.3f $x] $layer]
-      }
-    }
+  set x [expr {$offset + ceil(($left - $offset) / $step) * $step}]
+  for {} {$x <= $right} {set x [expr {$x + $step}]} {
+    lappend slots [list [format %.3f $x] M3]
   }
-  return [lsort -real -index 0 $slots]
+  return $slots
 }
 
-# pins spread evenly over the free slots of their stretch, in the order given
 proc place_group {ports span} {
   global die_bottom
   set slots [edge_slots $span]
