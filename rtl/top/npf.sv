@@ -315,6 +315,7 @@ module npf (
     .rst_sync_n    (rst_sync_n),
     .rst_middle_n  (rst_middle_n),
     .scan_en       (scan_en),
+    .line_expected (pop_valid || (replay_select != 6'd0)),
     .line_valid    (line_valid),
     .line_ray      (line_ray),
     .line_entry    (line_entry),

@@ -24,6 +24,7 @@ module npf_request_fifo #(
   logic               stored;
   logic               head_load;
   logic               head_clk;
+  logic [WIDTH-1:0]   ring_head;
 
   assign stored = (count != '0);
 
@@ -74,6 +75,18 @@ module npf_request_fifo #(
     assign entry[i] = data;
   end
 
+  // ring entry at the read pointer
+  // The select is written out, so that a pointer value past the ring reads entry 0 and
+  // not an unknown.
+  always_comb begin
+    ring_head = entry[0];
+    for (int i = 1; i < STORE; i++) begin
+      if (read_pointer == POINTER'(i)) begin
+        ring_head = entry[i];
+      end
+    end
+  end
+
   // head register, refilled from the ring while it holds entries and else from the push
   assign head_load = pop || (push && !head_valid);
 
@@ -85,7 +98,7 @@ module npf_request_fifo #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= stored ? entry[read_pointer] : push_data;
+    head_data <= stored ? ring_head : push_data;
   end
 
   // the slice's credits keep the queue from overflowing
