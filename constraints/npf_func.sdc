@@ -24,7 +24,10 @@ source $constraints/npf_test.sdc
 source $constraints/npf_crossings.sdc
 
 # asynchronous resets
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+# rst_n counts from the clock's source rather than the registers' mean arrival, so that the
+# bound below holds its wire alone, whatever the tree's latency (975 ps in the first routed
+# top, which the bound could never meet).
+set_input_delay -clock clk 0 [get_ports rst_n]
 # rst_n and reg_rst_n are asserted asynchronously and released through a two-flop reset
 # synchronizer in each domain, so only their wires to those synchronizers are bounded, to
 # one clk period after the input delay.
