@@ -24,16 +24,12 @@ $(CHECK_DIR)/cells/models.f: $(CELL_MODELS)
 	done
 	@ls $(CELL_MODELS) $(@D)/*.v > $@
 
-# gate netlists of the placed levels
-# The placed database is taken as it stands, so that a check never starts synthesis or placement,
-# and the netlist is written again at every call, since it takes seconds.
+# gate netlists of the final layouts, whose chains were stitched at placement
 scan_chain_list = build/$(1)/flow/results/asap7/$(1)/base/scan_chains.txt
 
-$(CHECK_LEVELS:%=$(CHECK_DIR)/%/netlist.v): $(CHECK_DIR)/%/netlist.v: FORCE
-	@test -f build/$*/placed.odb || { echo "build/$*/placed.odb is missing (make place-$*)"; exit 1; }
+$(CHECK_LEVELS:%=$(CHECK_DIR)/%/netlist.v): $(CHECK_DIR)/%/netlist.v: build/%/final.v
 	@mkdir -p $(@D)
-	@ODB_FILE=build/$*/placed.odb NETLIST_FILE=$@.new $(ROUTER) -no_init -threads 2 -exit scripts/write_netlist.tcl \
-	  > $(@D)/netlist.log 2>&1 && mv $@.new $@ || { tail $(@D)/netlist.log; exit 1; }
+	cp $< $@
 
 # scan shift
 # $(call scan_shift,FOLDER,NETLISTS,CHAIN LIST,MORE SETUP OPTIONS); the level's netlist comes first.
