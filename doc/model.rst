@@ -75,10 +75,10 @@ Each rule firing is one clock cycle. Its parameters are the cycle's inputs: a pu
 whether the entry is marked), a pop and its ray, and a return of any tag that the node cache has taken.
 The model holds the pop and push ingress stages ahead of the lookup, the ray's depth, the stack macro
 rows with the push write register and its read bypass, the line records (requested, arrived and held,
-with the popped bit), the pending table, the return input register, the two-entry write buffer with
-forwarding, the first-free-slot register of each bank, the eligibility flops and candidate register of
-each lane, the round-robin pointer, a one-entry demand queue and a two-entry prefetch queue at the top,
-and the top's replay token logic with its hold-off counter.
+with the popped bit), the pending table, the return input register, the two-entry write buffer with its
+entries being delivered, the first-free-slot register of each bank, the eligibility flops and candidate
+register of each lane, the round-robin pointer, a one-entry demand queue and a two-entry prefetch queue
+at the top, and the top's replay token logic with its hold-off counter.
 
 The line to the traversal unit is modelled as a counter per ray that starts at the lookup. The line is
 on ``tu_line_*`` when the counter reads ``LINE_AT``, and the ray's outstanding bit is cleared when it
@@ -119,6 +119,13 @@ with millions more queued), so the model was cut as follows. What each cut leave
 * The pending-table credit to the top is left out, since two rays never have more than two pending pops.
 * Scan distance 1, a credit limit written while traffic runs and a cleared slice enable are left out.
   The message model covers the credit limit write.
+* The model takes a delivered line's value at the lookup. That the buffer entry still holds it in the
+  read stage, because no return is loaded into an entry being taken, is left to the RTL's assertions
+  and simulation.
+* With one ray a bank, the bank read that keeps an entry waiting is made by the ray that owns the
+  line, whose next pop is then early. So no pop or token meets a full buffer whose oldest entry holds
+  its line, and the rule that such an entry is not read from is not exercised by the model. Removing
+  the rule leaves the state count unchanged.
 
 Decisions
 ---------
@@ -133,16 +140,18 @@ the RTL must do the same.
   block a prefetch in that cycle.
 * A return counts as arrived from the cycle it sits in the return input register, so a pop looked up in
   that cycle is delivered from the register.
-* Every line read (pop or replay) first looks for the slot in the return input register and the write
-  buffer, youngest first, and reads the bank only when no copy is there. Only a bank read blocks the
-  buffer's write. A record freed while its line is still in the buffer leaves a stale write behind, and
-  that write can mark a younger record of the same slot held before its own line is written. The
-  forwarding rule keeps such reads correct.
-* The write buffer writes in order, one entry a cycle. When it is full and a return is in the input
-  register, the oldest entry is written whatever reads its bank, and a delivery that needed that bank
-  becomes a ready pending pop.
-* A record taken over keeps its slot and its line is dropped at once, also when the record was held by
-  a stale write while its own line was still in the buffer.
+* Every line read (pop or replay) first looks for the slot in the return input register and in the
+  write buffer entries that wait for their banks, and reads the bank only when no copy is there. Only a
+  bank read blocks the buffer's write.
+* An entry that a read takes its line from stays in the buffer for one more cycle, marked as being
+  delivered, and then leaves. A line taken from the return input register enters the buffer marked in
+  the same way. A marked entry is never written, so a freed record leaves no stale write behind. An
+  invariant checks that the return input register and the buffer never hold one slot twice.
+* The write buffer writes in order, one entry a cycle, passing over marked entries. It is full when
+  both entries wait for their banks. When it is full and a return is in the input register, the oldest
+  entry is written whatever reads its bank and is not read from, and a delivery that needed that bank
+  or that entry becomes a ready pending pop.
+* A record taken over keeps its slot and its line is dropped at once.
 * The first free slot of a bank is computed from the free vector at the start of the cycle, less the
   slot allocated in it, so a slot freed in cycle j is offered from cycle j + 2. A ray with a free credit
   and no offered slot waits.
@@ -164,7 +173,7 @@ Results
 
 ``model/run.sh`` was run with 4 threads on the build machine, which other jobs shared. The pipeline
 model spends most of its time in rumur's liveness proof, which runs after the state search on one
-thread, and is within 50 seconds of the limit. The cover property was hit 5,390 times.
+thread. The cover property was hit 2,006 times.
 
 .. list-table::
    :header-rows: 1
@@ -180,9 +189,9 @@ thread, and is within 50 seconds of the limit. The cover property was hit 5,390 
      - 22 s
      - no error
    * - ``npf_pipeline.m``
-     - 2,139,495
-     - 10,499,434
-     - 252 s (search 60 s)
+     - 1,153,768
+     - 5,727,659
+     - 155 s (search 35 s)
      - no error
 
 Before the cuts above, the pipeline model was stopped at the five-minute limit with 12 to 20 million
@@ -236,16 +245,17 @@ Each is written as a directed test in ``tests/cases``.
      - ``model_takeover_requested_line.txt``
    * - No forwarding from the return input register and write buffer
      - pipeline
-     - 21,251 states, 1 s
+     - 22,046 states, under 1 s
      - read of a slot that holds no line
      - ``model_return_register_forwarding.txt``
    * - Replay hold-off H = ``INGRESS`` instead of ``INGRESS`` + 1
      - pipeline
-     - 13,697 states, under 1 s
+     - 59,543 states, 1 s
      - replay token found no ready pending pop
      - ``model_replay_holdoff.txt``
 
-Forwarding limited to records in state arrived (a held record always read from the bank) was also run.
-It found no error in the 200 seconds it was given, which did not complete the search, so whether a stale
-buffered write can mark a younger record held before its own line is written remains unchecked by the
-model. The RTL should forward on every read as decided above.
+Forwarding limited to records in state arrived (a held record always read from the bank) was also run,
+with a rule under which a delivered line stayed in the buffer until it was written. It found no error in
+the 200 seconds it was given, which did not complete the search. With the present rule a delivered
+entry is never written, so no stale write can mark a younger record of the same slot held. The RTL
+forwards on every read as decided above.

@@ -20,14 +20,14 @@ Units
    * - ``npf_slice``
      - Reset synchronizer, input registers, slice clock gate, status pulses, wiring of the units.
    * - ``npf_slice_rays``
-     - Ray table: depth, outstanding pop, four line records and the registered prefetch view of each ray, the record
-       of each ray's top entry, the search for the owner of a return.
+     - Ray table: depth, outstanding pop and four line records of each ray, the prefetch view formed from them, the
+       record of each ray's top entry, the search for the owner of a return.
    * - ``npf_slice_lookup``
      - Pop, push and replay decisions of the lookup cycle (combinational).
    * - ``npf_slice_stack``
      - Stack macros ``u_stack_0`` to ``u_stack_3``, push write register and its read bypass.
    * - ``npf_slice_lines``
-     - Return input register, write buffer, forward register, line banks ``u_bank_0`` to ``u_bank_3``.
+     - Return input register, write buffer, line banks ``u_bank_0`` to ``u_bank_3``.
    * - ``npf_slice_pending``
      - Pending table of 8 entries and the replay request.
    * - ``npf_slice_lane``
@@ -62,8 +62,8 @@ index of its entry, its slot in the ray's bank and a popped bit.
      - Request sent, line not yet returned.
    * - arrived
      - 2
-     - Line in the return input register or the write buffer. An arrived line is always in the write buffer after
-       the cycle of its return.
+     - Line in the return input register or the write buffer. An arrived line is always in a write buffer entry
+       that waits for its bank after the cycle of its return.
    * - held
      - 3
      - Line written into the bank.
@@ -73,17 +73,19 @@ popped always refers to an entry below the top (index less than depth), because 
 its entry. At most one record of a ray is popped, since at most one pop of a ray is waiting. The credits in use are the
 records that are not free, demand records included.
 
-All of a ray's flip-flops sit behind its own clock gate. The same gate clocks the ray's prefetch view, a set of
-registers computed every clocked cycle from the ray's records, depth and the settings:
+All of a ray's flip-flops sit behind its own clock gate. Each ray forms its prefetch view from its records, depth
+and the settings in the same cycle:
 
 - the topmost index ``i`` with ``depth - D <= i <= depth - 1`` that has no record (the candidate),
 - whether the credits in use are below the credit limit ``C``, and the first free record,
-- the deepest held record that is not popped, its index and slot,
+- the deepest held record that is not popped, its index and slot, and whether it lies below the candidate,
 - eligibility: slice enabled, a candidate exists, and either a credit is free or a held line lies below the candidate.
 
-The view is one cycle behind the records. A per-ray ``touched`` bit, set in the cycle after any change of the ray,
-marks the view as stale, and lanes and the issue stage skip a touched ray for that cycle. A change of a setting marks
-every ray for one cycle.
+Only eligibility is registered, behind the ray's clock gate, so it is one cycle behind the records. The lanes and the
+issue stage register the view of the ray they work on and use it a cycle later. A per-ray ``touched`` bit, set in
+the cycle after any change of the ray, marks both as stale, and lanes and the issue stage skip a touched ray for that
+cycle. A change of a setting marks every ray for one cycle. A view that was registered in an untouched cycle and is
+used in an untouched cycle therefore equals the view of the ray's current records.
 
 The settings are captured from the ports and applied one cycle later, together with a registered flag that marks the
 change. The flag reaches every ray, lane and the issue stage, so it is not left to a compare late in the cycle.
@@ -112,7 +114,8 @@ Cycle ``k`` is the cycle in which the top took the pop. The slice sees it on its
        macros. Depth, records, pending table and free list are updated at the end of the cycle.
    * - k+4
      - Read stage. The entry comes from the stack macro, or from the bypass register when the row was in the push write
-       register. The line comes from the bank, or from the forward register. The output register loads.
+       register. The line comes from the bank, or from the write buffer entry being delivered. The output register
+       loads.
    * - k+5
      - ``line_valid``, ``line_ray``, ``line_entry`` and ``line_data`` from the output register.
 
@@ -129,11 +132,12 @@ The lookup outcome depends on the state of the matching record.
    * - held, bank forced by a full write buffer
      - Record marked popped, pending entry ready, replay later.
    * - arrived
-     - Line copied from its write buffer entry into the forward register, delivery in k+5, the entry dropped, record
-       and slot freed.
+     - Delivery in k+5 from its write buffer entry, which is marked as being delivered. Record and slot freed.
+   * - arrived, in the entry that a full buffer writes out
+     - Record marked popped, pending entry ready, replay later.
    * - requested, its return in the return input register
-     - Line copied from the return input register, delivery in k+5, the return is neither buffered nor written, record
-       and slot freed.
+     - The return enters the write buffer at the end of the lookup, marked as being delivered. Delivery in k+5 from
+       that entry, record and slot freed.
    * - requested
      - Record marked popped, pending entry waiting.
    * - none
@@ -165,14 +169,25 @@ Each bank is read or written once a cycle, in this order of priority.
 #. The return input register, when no buffer entry is for the bank and the return has an owner.
 
 A return written directly in ``R`` makes its record held. Otherwise it enters the write buffer at the end of ``R`` and
-its record becomes arrived. Both entries can be written in one cycle when they are for different banks. When both
-entries are valid and a return is in the input register, the older entry is written whatever the lookup targets, and
-a held line that a pop wants from that bank becomes a ready pending entry. Because a line is dropped from the buffer
-when a delivery takes it, no two buffer entries ever hold the same slot.
+its record becomes arrived. Both entries can be written in one cycle when they are for different banks.
 
-Select, address and clock enable of a bank depend only on registers. Only the write enable waits for the owner search,
-and only for the search over that bank's rays, so a dropped return leaves its bank with a read. The owner's record
-takes the written or arrived state without waiting for the search.
+A pop or token that takes its line from an entry leaves the entry valid for one more cycle, marked as being delivered,
+and the read stage loads the output register from it. A return that a pop takes from the input register enters the
+buffer at the end of the lookup in the same way. An entry being delivered is never written, blocks no bank and is
+dropped at the end of the read stage, where a return may take its place. The buffer is full when both entries wait
+for their banks. A full buffer with a return in the input register writes its older entry whatever the lookup targets.
+That entry is not delivered from, so a held line that a pop or token wants from its bank, or an arrived line in the
+entry itself, becomes a ready pending entry. The return then takes the older entry's place.
+
+No two buffer entries hold the same slot. The slot of an entry being delivered is freed at its lookup and cannot be
+allocated, requested and returned before the entry leaves.
+
+Select, address and clock enable of a bank depend only on registers. For a return, a bank is enabled while one of its
+rays has a line requested, which a per-bank flag holds from the records of the cycle before; a return comes back
+several cycles after its request, so the flag is never late. Only the write enable waits for the owner search, and
+only for the search over that bank's rays, so a dropped return leaves its bank with a read, and one while no ray of the
+bank waits for a line leaves it off. The owner's record takes the written or arrived state without waiting for the
+search.
 
 Pending table and replay
 ------------------------
@@ -186,9 +201,9 @@ its bank and slot. A demand entry becomes waiting when its demand issues.
 ``replay_request`` is a register loaded with the OR of the next state's ready bits, so it falls at the end of the
 lookup that delivers the last ready entry. It is formed from the current ready bits, the arrivals, a replay that frees
 the only ready entry and a pop that allocates a ready entry, because no other event makes an entry ready or not
-ready. A replay token takes the lowest ready entry. The line is forwarded from the write buffer when the buffer holds
-the entry's slot, and read from the bank otherwise. A forced bank makes the token do nothing. The delivery runs on the
-pop schedule with the kept entry.
+ready. A replay token takes the lowest ready entry. The line is taken from the write buffer when an entry that waits
+for its bank holds the entry's slot, other than the older entry of a full buffer, and read from the bank otherwise. A
+forced bank makes the token do nothing. The delivery runs on the pop schedule with the kept entry.
 
 Scan lanes
 ----------
@@ -206,7 +221,8 @@ so a lane with two busy macros alternates between them.
      - Round-robin pick among the lane's rays that are eligible, not touched and not already picked or offered.
    * - P+1
      - Read of row ``{ray[5:2], candidate}`` if the pick is still eligible and untouched, no pop targets the macro, and
-       the offer register is free or leaving. The candidate's view is registered.
+       the offer register is free or leaving. The candidate and its view come from the ray's current records and are
+       registered.
    * - P+2
      - Offer to the issue stage. The address comes from the macro output and is kept in the offer register if the
        offer waits.
@@ -230,6 +246,10 @@ deepest held line that is not popped. Its slot is reused, and the record becomes
 A prefetch issues only when no demand issues, from the lanes in round-robin order, with a prefetch-queue credit. With a
 free credit it takes a new record and slot. Otherwise it takes over the deepest held line below its candidate. The
 queue credit counters start at 2 and 4 and are raised by ``demand_credit`` and ``prefetch_credit``.
+
+The demand and each lane present their record, slot and stack index to the ray table before the grant, and each bank's
+first free slot is taken by a strobe of its own. The grant only enables these, so it stays off the data of the 256
+records.
 
 Each bank keeps a 64-bit free vector and a first-free register with a valid bit. The register is computed in every
 cycle in which the bank can allocate, from the free vector without the register's own slot when the bank allocates,
@@ -279,9 +299,6 @@ the lookup and the issue stage feed only the flops' data inputs.
    * - write buffer entries
      - 2
      - return input register valid and the entry being the target
-   * - forward register
-     - 1
-     - a lookup while the return input register or the buffer holds a line
    * - bank free vector
      - 4
      - an offer or demand for the bank, a returned slot, the refresh after it
@@ -302,7 +319,7 @@ the lookup and the issue stage feed only the flops' data inputs.
      - each bank's access, each stack macro's read and write
 
 Only the reset synchronizer, the input valid registers, the setting registers, the return valid and the slice enable
-run on the free clock, 27 flip-flops in all, so 99.7% of the flip-flops are behind clock gates. No SRAM enable or clock
+run on the free clock, 27 flip-flops in all, so 99.6% of the flip-flops are behind clock gates. No SRAM enable or clock
 edge occurs while the slice enable is low, and the slice enable is low whenever no ray is resident and nothing is in
 flight.
 
@@ -320,25 +337,27 @@ Rules decided in the slice
   lookup does not read.
 - The write buffer forces its older entry out whenever both entries are valid and a return is in the input register,
   also when that return will be dropped.
-- A delivery that takes its line from the return path removes it from the write buffer, so the line is never written.
+- A line that a delivery takes from the return path is never written. Its write buffer entry stays for the read stage
+  only.
+- The older entry of a full write buffer with a return behind it is never delivered from, also when that return will
+  be dropped.
 - A popped record is found by its popped bit alone, and its stack index is not used. A demand record is written with
   index 0.
 - A prefetch is also allowed to take over a held line when the credits in use exceed a lowered limit. The number of
   lines then does not grow.
 - A candidate, a demand and a view wait one cycle after any change of their ray.
 - A setting change takes effect two cycles after the ports show it.
-- The forward register loads for every lookup that finds its line on the return path, also for a pop that turns out
-  to be an error, because it is read only in the cycle after a forward.
 - After a slot returns to a bank, that bank's first-free register is computed again in the next cycle.
 
 Assertions
 ----------
 
-The RTL asserts its own invariants: a record that is not popped lies below the top, at most one popped record a ray,
-at most one owner for a return, one owner for a slot and no owned slot on the free list, no stack row read and written
-in one cycle, one reader a stack macro, no bank read and written in one cycle, no write buffer overflow and no two
-buffer entries with one slot, a free slot at every allocation, at most one pending pop a ray, no pending table
-overflow, queue credits within their bounds, at most one grant, and every gate enable covering the changes behind it.
+The RTL asserts its own invariants: a record that is not popped lies below the top, at most one popped record a ray, at
+most one owner for a return, one owner for a slot and no owned slot on the free list, no stack row read and written in
+one cycle, one reader a stack macro, no bank read and written in one cycle, no write buffer overflow and no two buffer
+entries with one slot, no delivery from an entry written out by force, a free slot at every allocation, at most one
+pending pop a ray, no pending table overflow, queue credits within their bounds, at most one grant, and every gate
+enable covering the changes behind it.
 
 Flip-flops
 ----------
@@ -348,10 +367,10 @@ Flip-flops
 
    * - Unit
      - Flip-flops
-   * - ray table (64 x 67)
-     - 4,288
-   * - line store (return input register 549, write buffer 1,059, forward register 512)
-     - 2,120
+   * - ray table (64 x 55)
+     - 3,520
+   * - line store (return input register 549, write buffer 1,061)
+     - 1,610
    * - pending table
      - 641
    * - delivery (read stage 21, output register 583, timer 35)
@@ -367,19 +386,26 @@ Flip-flops
    * - input registers and slice control
      - 236
    * - total
-     - 8,840
+     - 7,562
 
-At ``LANES = 2`` the total is 8,683. A lane costs little because the prefetch view is kept per ray, not per lane.
+At ``LANES = 2`` the total is 7,405. A lane costs little because each ray forms its own prefetch view. The slice's
+eight scan chains hold at most 1,000 flip-flops each, and the total is kept below 7,900 to leave a margin.
 
 Size and timing estimate
 ------------------------
 
-Synthesis of the slice alone at SS with the RVT, LVT and SLVT libraries gives 55,800 cells at ``LANES = 4`` and
-54,700 at ``LANES = 2``, the macros included. The synthesis tool's layout estimate meets 833 ps with 11 ps to spare at
-four lanes and 9 ps at two. Its latest paths run from ``rst_n`` through the reset synchronizer's bypass cell into the
+Synthesis of the slice alone at SS with the RVT, LVT and SLVT libraries gives 54,300 cells at ``LANES = 4`` and
+54,200 at ``LANES = 2``, the macros included. The synthesis tool's layout estimate meets 833 ps with 17 ps to spare at
+four lanes and 1 ps at two. Its latest paths run from ``rst_n`` through the reset synchronizer's bypass cell into the
 clock gate enables. That path is cut by ``test_mode`` in functional mode, which the estimate does not follow. The
-latest register path has 26 ps at four lanes (a ray's depth through the pop lookup into the forward register) and
-11 ps at two (a ray's touched bit into the view registers of a two-macro lane).
+latest register path has 27 ps at four lanes and 16 ps at two. Both run from a pop or push lookup through the lane's
+read, which waits for the grant, into a lane's registered view. At four lanes the stack row of a lane's read, which
+comes from the ray's candidate without a register, has 33 ps.
 
-After placement with scan flip-flops, clock gates, ideal clocks and the placement's setup repair, the worst setup slack
-at SS is +22 ps, with no failing endpoint. The SRAM timing is typical only, so these figures are estimates.
+The slack that synthesis reports before any repair (ideal clocks, wires by fan-out alone) is not a useful guide at
+this size. Its worst paths run through nets of 25 to 50 loads that synthesis leaves to the placement's buffering, and
+rewrites of the slice that do not change its function moved it between -74 ps and -400 ps.
+
+Placement has not been repeated since the prefetch view and the forward register were taken out of flip-flops. Before
+that, after placement with scan flip-flops, clock gates, ideal clocks and the placement's setup repair, the worst setup
+slack at SS was +22 ps, with no failing endpoint. The SRAM timing is typical only, so these figures are estimates.

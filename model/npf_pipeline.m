@@ -16,6 +16,9 @@ const
   HOLDOFF: INGRESS + 1;
   NONE_RAY: RAYS;
   NONE_TAG: RAYS * SLOTS;
+  -- where a lookup finds its line: a write buffer entry, the return register or neither
+  COPY_RETURN: WBUF;
+  COPY_NONE: WBUF + 1;
 
 type
   Ray: 0..RAYS-1;
@@ -76,7 +79,9 @@ type
     bank: Ray;
     slot: Slot;
     data: NodeId;
+    delivering: boolean;
   end;
+  CopyAt: 0..WBUF+1;
 
   Candidate: record
     valid: boolean;
@@ -236,23 +241,35 @@ begin
   return macro[r][i];
 end;
 
--- youngest copy of the slot in the return register or write buffer
-function Forwarded(b: Ray; s: Slot): boolean;
+-- Copy of the slot that a lookup may deliver from, youngest first: the return register or a
+-- write buffer entry that waits for its bank. An entry already being delivered and the entry
+-- that a full buffer writes out by force are not taken.
+function CopyOf(b: Ray; s: Slot; forced: boolean): CopyAt;
 begin
-  if returnReg.valid & returnReg.bank = b & returnReg.slot = s then return true; end;
-  for k := 0 to WBUF-1 do
-    if k < wbCount & wb[k].bank = b & wb[k].slot = s then return true; end;
+  if returnReg.valid & returnReg.bank = b & returnReg.slot = s then return COPY_RETURN; end;
+  for k := WBUF-1 to 0 by -1 do
+    if k < wbCount & !wb[k].delivering & !(forced & k = 0) & wb[k].bank = b & wb[k].slot = s then
+      return k;
+    end;
   end;
-  return false;
+  return COPY_NONE;
 end;
 
-function ForwardData(b: Ray; s: Slot): NodeId;
+function CopyData(c: CopyAt): NodeId;
 begin
-  if returnReg.valid & returnReg.bank = b & returnReg.slot = s then return returnReg.data; end;
-  for k := WBUF-1 to 0 by -1 do
-    if k < wbCount & wb[k].bank = b & wb[k].slot = s then return wb[k].data; end;
+  if c = COPY_RETURN then return returnReg.data; end;
+  if c = COPY_NONE then error "no copy to deliver from"; end;
+  return wb[c].data;
+end;
+
+function WaitingWrites(): 0..WBUF;
+var n: 0..WBUF;
+begin
+  n := 0;
+  for k := 0 to WBUF-1 do
+    if k < wbCount & !wb[k].delivering then n := n + 1; end;
   end;
-  error "no copy to forward";
+  return n;
 end;
 
 procedure Release(r: Ray; k: RecNum);
@@ -275,6 +292,13 @@ var
   bankRead: array[Ray] of boolean;
   touched: array[Ray] of array[RecNum] of boolean;
   forced: boolean;
+  copy: CopyAt;
+  taken: array[0..WBUF-1] of boolean;
+  returnTaken: boolean;
+  written: array[0..WBUF-1] of boolean;
+  waits: boolean;
+  count: 0..WBUF;
+  kept: array[0..WBUF-1] of LineWrite;
   lineRay: RayOpt;
   tokenNow: boolean;
   newPop: PopStage;
@@ -302,7 +326,6 @@ var
   l: Ray;
   b: Ray;
   s: Slot;
-  h: LineWrite;
 begin
   undefine newPop;
   undefine newPush;
@@ -318,6 +341,11 @@ begin
     bankRead[x] := false;
     for y: RecNum do touched[x][y] := false; end;
   end;
+  for x := 0 to WBUF-1 do
+    taken[x] := false;
+    written[x] := false;
+  end;
+  returnTaken := false;
 
   -- traversal unit: line seen in this cycle counts for pops of later cycles only
   lineRay := NONE_RAY;
@@ -387,7 +415,8 @@ begin
     depth0[x] := depth[x];
     laneBusy0[x] := lane[x].valid;
   end;
-  forced := returnReg.valid & wbCount = WBUF;
+  -- a full buffer with a return behind it writes its oldest entry, which therefore is not delivered from
+  forced := returnReg.valid & WaitingWrites() = WBUF;
 
   -- issue decision on the records as they stand at the start of the cycle
   issued := false;
@@ -447,9 +476,11 @@ begin
           pend[r].state := Waiting;
           pend[r].entry := id;
           pend[r].rec := k;
-        elsif Forwarded(r, recs[r][k].slot) | !(forced & wb[0].bank = r) then
-          if Forwarded(r, recs[r][k].slot) then
-            data := ForwardData(r, recs[r][k].slot);
+        elsif CopyOf(r, recs[r][k].slot, forced) != COPY_NONE | !(forced & wb[0].bank = r) then
+          copy := CopyOf(r, recs[r][k].slot, forced);
+          if copy != COPY_NONE then
+            data := CopyData(copy);
+            if copy = COPY_RETURN then returnTaken := true; else taken[copy] := true; end;
           else
             data := bank[r][recs[r][k].slot];
             bankRead[r] := true;
@@ -476,9 +507,11 @@ begin
         found := true;
         k := pend[x].rec;
         touched[x][k] := true;
-        if Forwarded(x, recs[x][k].slot) | !(forced & wb[0].bank = x) then
-          if Forwarded(x, recs[x][k].slot) then
-            data := ForwardData(x, recs[x][k].slot);
+        if CopyOf(x, recs[x][k].slot, forced) != COPY_NONE | !(forced & wb[0].bank = x) then
+          copy := CopyOf(x, recs[x][k].slot, forced);
+          if copy != COPY_NONE then
+            data := CopyData(copy);
+            if copy = COPY_RETURN then returnTaken := true; else taken[copy] := true; end;
           else
             data := bank[x][recs[x][k].slot];
             bankRead[x] := true;
@@ -637,28 +670,43 @@ begin
     lastEvent[x] := event[x];
   end;
 
-  -- line bank write from the write buffer, then the return register joins it
-  if wbCount > 0 then
-    h := wb[0];
-    if forced | !bankRead[h.bank] then
-      bank[h.bank][h.slot] := h.data;
-      for z: RecNum do
-        if recs[h.bank][z].valid & recs[h.bank][z].slot = h.slot & recs[h.bank][z].state = Arrived then
-          recs[h.bank][z].state := Held;
+  -- Line bank write of the oldest entry that waits for its bank. An entry being delivered is
+  -- never written: one taken in this cycle stays for the read stage, one taken in the last
+  -- cycle leaves now. Then the return register joins the buffer, marked if a lookup took it.
+  waits := false;
+  for x := 0 to WBUF-1 do
+    if !waits & x < wbCount & !wb[x].delivering & !taken[x] then
+      waits := true;
+      if forced | !bankRead[wb[x].bank] then
+        assert !(forced & x != 0) "forced write of an entry that is not the oldest";
+        bank[wb[x].bank][wb[x].slot] := wb[x].data;
+        for z: RecNum do
+          if recs[wb[x].bank][z].valid & recs[wb[x].bank][z].slot = wb[x].slot
+             & recs[wb[x].bank][z].state = Arrived then
+            recs[wb[x].bank][z].state := Held;
+          end;
         end;
+        written[x] := true;
       end;
-      for x := 0 to WBUF-2 do
-        wb[x] := wb[x+1];
-      end;
-      undefine wb[WBUF-1];
-      wbCount := wbCount - 1;
+    end;
+  end;
+  undefine kept;
+  count := 0;
+  for x := 0 to WBUF-1 do
+    if x < wbCount & !wb[x].delivering & !written[x] then
+      kept[count] := wb[x];
+      kept[count].delivering := taken[x];
+      count := count + 1;
     end;
   end;
   if returnReg.valid then
-    assert wbCount < WBUF "write buffer overflow";
-    wb[wbCount] := returnReg;
-    wbCount := wbCount + 1;
+    assert count < WBUF "write buffer overflow";
+    kept[count] := returnReg;
+    kept[count].delivering := returnTaken;
+    count := count + 1;
   end;
+  wb := kept;
+  wbCount := count;
   undefine returnReg;
   returnReg.valid := false;
   if ret != NONE_TAG then
@@ -805,6 +853,16 @@ ruleset r: Ray do
       (recs[r][k].valid & !recs[r][k].popped) -> recs[r][k].index < depth[r]
     end;
 endruleset;
+
+
+-- the return register and the write buffer, delivered entries included, never hold one slot twice
+invariant "one copy of a slot in the return register and write buffer"
+  forall j: 0..WBUF-1 do
+    (j < wbCount & returnReg.valid) -> (wb[j].bank != returnReg.bank | wb[j].slot != returnReg.slot)
+  end
+  & forall j: 0..WBUF-1 do forall k: 0..WBUF-1 do
+    (j < k & k < wbCount) -> (wb[j].bank != wb[k].bank | wb[j].slot != wb[k].slot)
+  end end;
 
 
 -- a full demand queue holds back the demand of a pending pop while the lane has a candidate of that ray

@@ -96,6 +96,7 @@ module npf_slice
   logic [RAYS-1:0]                    held_valid;
   logic [RAYS-1:0][1:0]               held_record;
   logic [RAYS-1:0][2:0]               held_index;
+  logic [RAYS-1:0]                    takeover;
   logic                               occupied;
 
   // lookup
@@ -115,10 +116,8 @@ module npf_slice
   logic [1:0]    read_bank;
   logic [5:0]    read_slot;
   logic          forward;
-  logic [2:0]    forward_select;
-  logic [2:0]    forward_source;
-  logic          rir_consumed;
-  logic [1:0]    buffer_consumed;
+  logic          rir_taken;
+  logic [1:0]    buffer_taken;
   logic          replay_deliver;
   logic          release_valid;
   logic          pend_alloc;
@@ -135,10 +134,12 @@ module npf_slice
   logic [BANKS-1:0]        rir_search_bank;
   logic [BANKS-1:0][5:0]   rir_search_slot;
   logic [BANKS-1:0]        rir_match;
+  logic [BANKS-1:0]        bank_awaiting;
   logic [5:0]              rir_ray;
   logic [1:0]              rir_record;
   logic                    rir_written;
   logic [1:0]              buffer_valid;
+  logic [1:0]              buffer_deliverable;
   logic [1:0][1:0]         buffer_bank;
   logic [1:0][5:0]         buffer_slot;
   logic [1:0][5:0]         buffer_ray;
@@ -146,7 +147,7 @@ module npf_slice
   logic [1:0]              buffer_written;
   logic [BANKS-1:0]        bank_forced;
   logic [BANKS-1:0][511:0] bank_data;
-  logic [511:0]            forward_data;
+  logic [511:0]            buffer_line;
   logic                    lines_busy;
 
   // pending table
@@ -189,13 +190,14 @@ module npf_slice
   logic [2:0]              demand_index;
   logic                    demand_probe;
   logic [RAYS-1:0]         issue_probe;
-  logic [RAYS-1:0]         issue_hit;
-  logic [1:0]              issue_record;
-  logic [2:0]              issue_index;
-  logic [5:0]              issue_slot;
-  logic                    issue_demand;
-  logic                    alloc_valid;
-  logic [1:0]              alloc_bank;
+  logic [RAYS-1:0]         demand_hit;
+  logic [1:0]              demand_record;
+  logic [5:0]              demand_slot;
+  logic [RAYS-1:0]         prefetch_hit;
+  logic [RAYS-1:0][1:0]    prefetch_record;
+  logic [RAYS-1:0][2:0]    prefetch_index;
+  logic [RAYS-1:0][5:0]    prefetch_slot;
+  logic [BANKS-1:0]        alloc_take;
   logic [BANKS-1:0]        alloc_probe;
   logic                    issue_busy;
 
@@ -310,9 +312,11 @@ module npf_slice
     .rir_search_slot   (rir_search_slot),
     .rir_written       (rir_written),
     .rir_match         (rir_match),
+    .bank_awaiting     (bank_awaiting),
     .rir_ray           (rir_ray),
     .rir_record        (rir_record),
     .buffer_valid      (buffer_valid),
+    .buffer_deliverable (buffer_deliverable),
     .buffer_bank       (buffer_bank),
     .buffer_slot       (buffer_slot),
     .buffer_ray        (buffer_ray),
@@ -320,11 +324,13 @@ module npf_slice
     .buffer_written    (buffer_written),
     .bank_forced       (bank_forced),
     .issue_probe       (issue_probe),
-    .issue_hit         (issue_hit),
-    .issue_record      (issue_record),
-    .issue_index       (issue_index),
-    .issue_slot        (issue_slot),
-    .issue_demand      (issue_demand),
+    .demand_hit        (demand_hit),
+    .demand_record     (demand_record),
+    .demand_slot       (demand_slot),
+    .prefetch_hit      (prefetch_hit),
+    .prefetch_record   (prefetch_record),
+    .prefetch_index    (prefetch_index),
+    .prefetch_slot     (prefetch_slot),
     .clear_valid       (clear_valid),
     .clear_ray         (clear_ray),
     .depth             (depth),
@@ -347,6 +353,7 @@ module npf_slice
     .held_valid        (held_valid),
     .held_record       (held_record),
     .held_index        (held_index),
+    .takeover          (takeover),
     .occupied          (occupied)
   );
 
@@ -368,7 +375,7 @@ module npf_slice
     .top_slot        (top_slot),
     .top_return      (top_return),
     .top_buffer      (top_buffer),
-    .buffer_valid    (buffer_valid),
+    .buffer_deliverable (buffer_deliverable),
     .buffer_bank     (buffer_bank),
     .buffer_slot     (buffer_slot),
     .bank_forced     (bank_forced),
@@ -390,10 +397,8 @@ module npf_slice
     .read_bank       (read_bank),
     .read_slot       (read_slot),
     .forward         (forward),
-    .forward_select  (forward_select),
-    .forward_source  (forward_source),
-    .rir_consumed    (rir_consumed),
-    .buffer_consumed (buffer_consumed),
+    .rir_taken       (rir_taken),
+    .buffer_taken    (buffer_taken),
     .replay_deliver  (replay_deliver),
     .release_valid   (release_valid),
     .pend_alloc      (pend_alloc),
@@ -449,10 +454,12 @@ module npf_slice
     .rir_search_bank (rir_search_bank),
     .rir_search_slot (rir_search_slot),
     .rir_match       (rir_match),
+    .bank_awaiting   (bank_awaiting),
     .rir_ray         (rir_ray),
     .rir_record      (rir_record),
     .rir_written     (rir_written),
     .buffer_valid    (buffer_valid),
+    .buffer_deliverable (buffer_deliverable),
     .buffer_bank     (buffer_bank),
     .buffer_slot     (buffer_slot),
     .buffer_ray      (buffer_ray),
@@ -463,13 +470,10 @@ module npf_slice
     .bank_read       (bank_read),
     .read_bank       (read_bank),
     .read_slot       (read_slot),
-    .lookup_probe    (lookup_pop || lookup_replay),
-    .forward         (forward),
-    .forward_source  (forward_source),
-    .rir_consumed    (rir_consumed),
-    .buffer_consumed (buffer_consumed),
+    .rir_taken       (rir_taken),
+    .buffer_taken    (buffer_taken),
     .bank_data       (bank_data),
-    .forward_data    (forward_data),
+    .buffer_line     (buffer_line),
     .busy            (lines_busy)
   );
 
@@ -494,8 +498,8 @@ module npf_slice
     .demand_probe_index (demand_index),
     .demand_issue   (demand_issue),
     .demand_index   (demand_index),
-    .demand_record  (issue_record),
-    .demand_slot    (issue_slot),
+    .demand_record  (demand_record),
+    .demand_slot    (demand_slot),
     .replay_probe   (lookup_replay),
     .replay_deliver (replay_deliver),
     .ready_any      (ready_any),
@@ -528,11 +532,12 @@ module npf_slice
       .held_valid        (held_valid),
       .held_record       (held_record),
       .held_index        (held_index),
+      .takeover          (takeover),
       .record_slot       (record_slot),
       .pop_valid         (lookup_pop),
-      .pop_ray           (lookup_pop_ray),
+      .pop_select        (lookup_pop_select),
       .push_valid        (lookup_push),
-      .push_ray          (lookup_push_ray),
+      .push_select       (lookup_push_select),
       .pop_target        (pop_target),
       .read_data         (read_data),
       .granted           (granted[l]),
@@ -588,13 +593,14 @@ module npf_slice
     .demand_issue      (demand_issue),
     .demand_index      (demand_index),
     .issue_probe       (issue_probe),
-    .issue_hit         (issue_hit),
-    .issue_record      (issue_record),
-    .issue_index       (issue_index),
-    .issue_slot        (issue_slot),
-    .issue_demand      (issue_demand),
-    .alloc_valid       (alloc_valid),
-    .alloc_bank        (alloc_bank),
+    .demand_hit        (demand_hit),
+    .demand_record     (demand_record),
+    .demand_slot       (demand_slot),
+    .prefetch_hit      (prefetch_hit),
+    .prefetch_record   (prefetch_record),
+    .prefetch_index    (prefetch_index),
+    .prefetch_slot     (prefetch_slot),
+    .alloc_take        (alloc_take),
     .alloc_probe       (alloc_probe),
     .req_valid         (req_valid),
     .req_demand        (req_demand),
@@ -607,8 +613,7 @@ module npf_slice
     .clk           (slice_clk),
     .scan_en       (scan_en),
     .reset         (reset),
-    .alloc_valid   (alloc_valid),
-    .alloc_bank    (alloc_bank),
+    .alloc_take    (alloc_take),
     .alloc_probe   (alloc_probe),
     .release_valid (release_valid),
     .release_bank  (read_bank),
@@ -637,7 +642,7 @@ module npf_slice
     .read_data    (read_data),
     .bypass_data  (bypass_data),
     .bank_data    (bank_data),
-    .forward_data (forward_data),
+    .buffer_line  (buffer_line),
     .entry_data   (entry_data),
     .load         (load),
     .load_index   (load_index),
@@ -671,23 +676,24 @@ module npf_slice
   end
 
   // a slot has one owner, and an owned slot is never on the free list
-  function automatic int slot_owners(input int bank, input logic [5:0] slot);
-    int count;
-    count = 0;
-    for (int r = bank; r < RAYS; r += BANKS) begin
+  // The owners are counted in a signal, so that the assertions sample them with the free list.
+  logic [BANKS-1:0][SLOTS-1:0][2:0] slot_owners;
+
+  always_comb begin
+    slot_owners = '0;
+    for (int r = 0; r < RAYS; r++) begin
       for (int j = 0; j < RECORDS; j++) begin
-        if (record_state[r][j] != REC_FREE && record_slot[r][j] == slot) begin
-          count++;
+        if (record_state[r][j] != REC_FREE) begin
+          slot_owners[r % BANKS][record_slot[r][j]] = slot_owners[r % BANKS][record_slot[r][j]] + 3'd1;
         end
       end
     end
-    return count;
-  endfunction
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_slot_check
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assert property (@(posedge slice_clk) disable iff (reset || !rst_n) slot_owners(b, 6'(s)) <= 1);
-      assert property (@(posedge slice_clk) disable iff (reset || !rst_n) slot_owners(b, 6'(s)) == 0 || !slot_free[b][s]);
+      assert property (@(posedge slice_clk) disable iff (reset || !rst_n) slot_owners[b][s] <= 3'd1);
+      assert property (@(posedge slice_clk) disable iff (reset || !rst_n) slot_owners[b][s] == 3'd0 || !slot_free[b][s]);
     end
   end
 

@@ -20,7 +20,7 @@ module npf_slice_deliver
   input  logic [3:0][63:0]              read_data,
   input  logic [63:0]                   bypass_data,
   input  logic [BANKS-1:0][511:0]       bank_data,
-  input  logic [511:0]                  forward_data,
+  input  logic [511:0]                  buffer_line,
   input  logic [PENDING-1:0][63:0]      entry_data,
 
   output logic                          load,
@@ -81,7 +81,7 @@ module npf_slice_deliver
 
   assign stack_entry = stage_bypass ? bypass_data : read_data[stage_macro];
   assign entry = stage_pop ? stack_entry : entry_data[stage_index];
-  assign line = stage_forward ? forward_data : bank_data[stage_bank];
+  assign line = stage_forward ? buffer_line : bank_data[stage_bank];
 
   assign load = stage_load;
   assign load_index = stage_load_index;

@@ -41,13 +41,14 @@ module npf_slice_issue
   output logic                               demand_issue,
   output logic [2:0]                         demand_index,
   output logic [RAYS-1:0]                    issue_probe,
-  output logic [RAYS-1:0]                    issue_hit,
-  output logic [1:0]                         issue_record,
-  output logic [2:0]                         issue_index,
-  output logic [5:0]                         issue_slot,
-  output logic                               issue_demand,
-  output logic                               alloc_valid,
-  output logic [1:0]                         alloc_bank,
+  output logic [RAYS-1:0]                    demand_hit,
+  output logic [1:0]                         demand_record,
+  output logic [5:0]                         demand_slot,
+  output logic [RAYS-1:0]                    prefetch_hit,
+  output logic [RAYS-1:0][1:0]               prefetch_record,
+  output logic [RAYS-1:0][2:0]               prefetch_index,
+  output logic [RAYS-1:0][5:0]               prefetch_slot,
+  output logic [BANKS-1:0]                   alloc_take,
   output logic [BANKS-1:0]                   alloc_probe,
 
   output logic                               req_valid,
@@ -99,8 +100,13 @@ module npf_slice_issue
 
   logic [1:0]            demand_count;
   logic [2:0]            prefetch_count;
+  logic [LANES-1:0][1:0] lane_record;
+  logic [LANES-1:0][5:0] lane_slot;
+  logic [RAYS-1:0]       issue_hit;
   logic                  issue_valid;
-  logic                  issue_credit;
+  logic                  issue_demand;
+  logic [1:0]            issue_bank;
+  logic [5:0]            issue_slot;
   logic [47:0]           issue_address;
   logic                  request_probe;
   logic                  request_clk;
@@ -216,25 +222,49 @@ module npf_slice_issue
     end
   end
 
-  // per-ray strobes are formed per source, so the ray decode is off the grant path
+  // A free credit takes a new record and the first free slot, otherwise the held line gives
+  // way. Each source's record and slot are ready before the grant.
+  assign demand_record = selected_credit ? selected_free : selected_held_record;
+  assign demand_slot = selected_credit ? first_slot[selected_bank] : selected_held_slot;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_record[l] = offer_credit[l] ? offer_free_record[l] : offer_held_record[l];
+      lane_slot[l] = offer_credit[l] ? first_slot[offer_ray[l][1:0]] : offer_held_slot[l];
+    end
+  end
+
+  // per-ray strobes and fields are formed per source, so the ray decode is off the grant path
   always_comb begin
     for (int r = 0; r < RAYS; r++) begin
       issue_probe[r] = selected_valid && selected_here[r];
-      issue_hit[r] = demand_ok && selected_here[r];
+      demand_hit[r] = demand_ok && selected_here[r];
+      prefetch_hit[r] = 1'b0;
+      prefetch_record[r] = '0;
+      prefetch_index[r] = '0;
+      prefetch_slot[r] = '0;
       for (int l = 0; l < LANES; l++) begin
         if (r % BANKS % LANES == l) begin
           issue_probe[r] = issue_probe[r] || (offer[l] && offer_ray[l] == 6'(r));
-          issue_hit[r] = issue_hit[r] || (granted[l] && offer_ray[l] == 6'(r));
+          prefetch_hit[r] = granted[l] && offer_ray[l] == 6'(r);
+          prefetch_record[r] = lane_record[l];
+          prefetch_index[r] = offer_index[l];
+          prefetch_slot[r] = lane_slot[l];
         end
       end
     end
   end
 
+  assign issue_hit = demand_hit | prefetch_hit;
+
+  // the first free slot of a bank is taken by an issue with a free credit
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       alloc_probe[b] = selected_valid && selected_bank == 2'(b);
+      alloc_take[b] = demand_ok && selected_credit && selected_bank == 2'(b);
       for (int l = 0; l < LANES; l++) begin
         alloc_probe[b] = alloc_probe[b] || (offer[l] && offer_ray[l][1:0] == 2'(b));
+        alloc_take[b] = alloc_take[b] || (granted[l] && offer_credit[l] && offer_ray[l][1:0] == 2'(b));
       end
     end
   end
@@ -242,22 +272,10 @@ module npf_slice_issue
   // the request
   assign issue_valid = demand_ok || lane_found;
   assign issue_demand = demand_ok;
-  assign alloc_bank = demand_ok ? selected_bank : offer_ray[lane_pick][1:0];
-  assign issue_credit = demand_ok ? selected_credit : offer_credit[lane_pick];
-  assign issue_index = demand_ok ? 3'd0 : offer_index[lane_pick];
+  assign issue_bank = demand_ok ? selected_bank : offer_ray[lane_pick][1:0];
   assign issue_address = demand_ok ? selected_address : offer_address[lane_pick];
+  assign issue_slot = demand_ok ? demand_slot : lane_slot[lane_pick];
 
-  always_comb begin
-    if (issue_credit) begin
-      issue_record = demand_ok ? selected_free : offer_free_record[lane_pick];
-      issue_slot = first_slot[alloc_bank];
-    end else begin
-      issue_record = demand_ok ? selected_held_record : offer_held_record[lane_pick];
-      issue_slot = demand_ok ? selected_held_slot : offer_held_slot[lane_pick];
-    end
-  end
-
-  assign alloc_valid = issue_valid && issue_credit;
   assign demand_probe = selected_valid;
   assign demand_issue = demand_ok;
   assign demand_index = selected_index;
@@ -303,7 +321,7 @@ module npf_slice_issue
     if (issue_valid) begin
       req_demand <= issue_demand;
       req_addr <= issue_address;
-      req_tag <= {alloc_bank, issue_slot};
+      req_tag <= {issue_bank, issue_slot};
     end
   end
 
@@ -313,6 +331,7 @@ module npf_slice_issue
   assert property (@(posedge clk) disable iff (reset) prefetch_count <= 3'd4);
   assert property (@(posedge clk) disable iff (reset) $onehot0(granted));
   assert property (@(posedge clk) disable iff (reset) $onehot0(issue_hit));
+  assert property (@(posedge clk) disable iff (reset) $onehot0(alloc_take));
   assert property (@(posedge clk) disable iff (reset) !selected_valid || selected_here == RAYS'(1) << selected_ray);
   assert property (@(posedge clk) disable iff (reset) (issue_hit & ~issue_probe) == '0);
 

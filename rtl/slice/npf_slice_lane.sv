@@ -18,12 +18,13 @@ module npf_slice_lane
   input  logic [RAYS-1:0]                    held_valid,
   input  logic [RAYS-1:0][1:0]               held_record,
   input  logic [RAYS-1:0][2:0]               held_index,
+  input  logic [RAYS-1:0]                    takeover,
   input  logic [RAYS-1:0][RECORDS-1:0][5:0]  record_slot,
 
   input  logic                               pop_valid,
-  input  logic [5:0]                         pop_ray,
+  input  logic [RAYS-1:0]                    pop_select,
   input  logic                               push_valid,
-  input  logic [5:0]                         push_ray,
+  input  logic [RAYS-1:0]                    push_select,
   input  logic [3:0]                         pop_target,
 
   input  logic [3:0][63:0]                   read_data,
@@ -66,12 +67,14 @@ module npf_slice_lane
   logic [COUNT-1:0][5:0]   ray_of;
   logic [COUNT-1:0]        member_eligible;
   logic [COUNT-1:0]        member_touched;
+  logic [COUNT-1:0]        member_hit;
   logic [COUNT-1:0][2:0]   member_index;
   logic [COUNT-1:0]        member_credit;
   logic [COUNT-1:0][1:0]   member_free;
   logic [COUNT-1:0]        member_held;
   logic [COUNT-1:0][1:0]   member_held_record;
   logic [COUNT-1:0][2:0]   member_held_index;
+  logic [COUNT-1:0]        member_takeover;
   logic [COUNT-1:0][5:0]   member_held_slot;
   logic [COUNT-1:0]        available;
 
@@ -112,12 +115,14 @@ module npf_slice_lane
     assign ray_of[k] = member_ray(k);
     assign member_eligible[k] = eligible[member_ray(k)];
     assign member_touched[k] = touched[member_ray(k)];
+    assign member_hit[k] = (pop_valid && pop_select[member_ray(k)]) || (push_valid && push_select[member_ray(k)]);
     assign member_index[k] = candidate_index[member_ray(k)];
     assign member_credit[k] = has_credit[member_ray(k)];
     assign member_free[k] = free_record[member_ray(k)];
     assign member_held[k] = held_valid[member_ray(k)];
     assign member_held_record[k] = held_record[member_ray(k)];
     assign member_held_index[k] = held_index[member_ray(k)];
+    assign member_takeover[k] = takeover[member_ray(k)];
     assign member_held_slot[k] = record_slot[member_ray(k)][held_record[member_ray(k)]];
     assign available[k] = member_eligible[k] && !member_touched[k] && !(pick_valid && pick == WIDTH'(k)) && !(offer_valid && offer_member == WIDTH'(k));
   end
@@ -137,9 +142,9 @@ module npf_slice_lane
   assign read_ray = ray_of[pick];
   assign read_index = member_index[pick];
   assign pick_live = pick_valid && member_eligible[pick] && !member_touched[pick] && !cfg_changed;
-  assign pick_hit_now = (pop_valid && pop_ray == read_ray) || (push_valid && push_ray == read_ray);
+  assign pick_hit_now = member_hit[pick];
   assign offer_ray = ray_of[offer_member];
-  assign offer_hit_now = (pop_valid && pop_ray == offer_ray) || (push_valid && push_ray == offer_ray);
+  assign offer_hit_now = member_hit[offer_member];
   assign offer_drop = offer_valid && (offer_stale || offer_hit_now || !cfg_enable);
   assign offer_leaving = granted || offer_drop;
   assign read = pick_live && !pop_target[read_ray[1:0]] && (!offer_valid || offer_leaving);
@@ -213,8 +218,9 @@ module npf_slice_lane
   // The candidate's view of its ray is registered a cycle ahead. It holds for the issue cycle
   // when the ray was not touched in either cycle. The views of the pick and of the offer are
   // both formed, and the read, which waits for the grant, only chooses between them.
-  assign pick_view = {member_touched[pick], member_credit[pick], member_free[pick],
-                      member_held[pick] && member_held_index[pick] < read_index,
+  // At the read the candidate is the ray's own, whose takeover test the ray has made. A
+  // waiting offer compares its index, since a demand may have moved the ray's candidate.
+  assign pick_view = {member_touched[pick], member_credit[pick], member_free[pick], member_takeover[pick],
                       member_held_record[pick], member_held_slot[pick]};
   assign offer_view = {member_touched[offer_member], member_credit[offer_member], member_free[offer_member],
                        member_held[offer_member] && member_held_index[offer_member] < offer_index,

@@ -16,11 +16,13 @@ module npf_slice_lines
   output logic [BANKS-1:0]              rir_search_bank,
   output logic [BANKS-1:0][5:0]         rir_search_slot,
   input  logic [BANKS-1:0]              rir_match,
+  input  logic [BANKS-1:0]              bank_awaiting,
   input  logic [5:0]                    rir_ray,
   input  logic [1:0]                    rir_record,
   output logic                          rir_written,
 
   output logic [1:0]                    buffer_valid,
+  output logic [1:0]                    buffer_deliverable,
   output logic [1:0][1:0]               buffer_bank,
   output logic [1:0][5:0]               buffer_slot,
   output logic [1:0][5:0]               buffer_ray,
@@ -32,14 +34,11 @@ module npf_slice_lines
   input  logic                          bank_read,
   input  logic [1:0]                    read_bank,
   input  logic [5:0]                    read_slot,
-  input  logic                          lookup_probe,
-  input  logic                          forward,
-  input  logic [2:0]                    forward_source,
-  input  logic                          rir_consumed,
-  input  logic [1:0]                    buffer_consumed,
+  input  logic                          rir_taken,
+  input  logic [1:0]                    buffer_taken,
 
   output logic [BANKS-1:0][511:0]       bank_data,
-  output logic [511:0]                  forward_data,
+  output logic [511:0]                  buffer_line,
   output logic                          busy
 );
 
@@ -47,6 +46,10 @@ module npf_slice_lines
   logic [511:0]                rir_data;
 
   logic                        older;
+  logic [1:0]                  delivering;
+  logic [1:0]                  queued;
+  logic [1:0]                  vacant;
+  logic                        full;
   logic [1:0][511:0]           buffer_data;
   logic [1:0]                  buffer_clk;
   logic [1:0]                  buffer_load;
@@ -54,6 +57,7 @@ module npf_slice_lines
   logic                        enter;
   logic [1:0]                  keep;
   logic [1:0]                  valid_next;
+  logic [1:0]                  delivering_next;
 
   logic [1:0][BANKS-1:0]       buffer_source;
   logic [BANKS-1:0]            return_source;
@@ -64,12 +68,10 @@ module npf_slice_lines
   logic [BANKS-1:0]            read_go;
   logic [BANKS-1:0]            read_here;
   logic [BANKS-1:0]            bank_enable;
+  logic [BANKS-1:0]            bank_expecting;
   logic [BANKS-1:0][5:0]       bank_slot;
   logic [BANKS-1:0][5:0]       write_slot;
   logic [BANKS-1:0][511:0]     write_data;
-
-  logic                        forward_clk;
-  logic                        forward_probe;
 
   // return input register
   always_ff @(posedge clk) begin
@@ -77,6 +79,18 @@ module npf_slice_lines
       rir_valid <= 1'b0;
     end else begin
       rir_valid <= rsp_valid;
+    end
+  end
+
+  // A bank's clock opens for a return while any of its rays has a line requested, known
+  // from the cycle before, and not from the owner search, which is too late in the cycle
+  // for a clock gate. A return that no owner takes then reads its slot and writes nothing.
+  // Since a request's return comes back several cycles after it, the flag is never late.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_expecting <= '0;
+    end else begin
+      bank_expecting <= bank_awaiting;
     end
   end
 
@@ -97,12 +111,23 @@ module npf_slice_lines
     rir_search_slot <= {BANKS{rsp_tag[5:0]}};
   end
 
+  // An entry whose line is being delivered stays for the read stage only. It is never written
+  // and gives its place to a return at the end of that cycle.
+  assign queued = buffer_valid & ~delivering;
+  assign vacant = ~buffer_valid | delivering;
+  assign full = queued[0] && queued[1];
+
   // a full buffer with a return behind it writes its older entry whatever the lookup wants
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_forced[b] = buffer_valid[0] && buffer_valid[1] && rir_valid && buffer_bank[older] == 2'(b);
+      bank_forced[b] = full && rir_valid && buffer_bank[older] == 2'(b);
     end
   end
+
+  // Delivery from the entry written out by force would leave no place for the return, so such
+  // a pop or token finds the bank forced instead.
+  assign buffer_deliverable[0] = queued[0] && !(full && rir_valid && older == 1'b0);
+  assign buffer_deliverable[1] = queued[1] && !(full && rir_valid && older == 1'b1);
 
   // Writer of each bank: older entry, younger entry, then the return input register. Selects,
   // addresses and enables come from registers only, so a bank that a pop or replay targets is
@@ -110,16 +135,16 @@ module npf_slice_lines
   // off, since no SRAM may be enabled for a slot that waits for nothing.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_busy[b] = (buffer_valid[0] && buffer_bank[0] == 2'(b)) || (buffer_valid[1] && buffer_bank[1] == 2'(b));
-      buffer_source[0][b] = buffer_valid[0] && buffer_bank[0] == 2'(b) && (older == 1'b0 || !(buffer_valid[1] && buffer_bank[1] == 2'(b)));
-      buffer_source[1][b] = buffer_valid[1] && buffer_bank[1] == 2'(b) && (older == 1'b1 || !(buffer_valid[0] && buffer_bank[0] == 2'(b)));
+      bank_busy[b] = (queued[0] && buffer_bank[0] == 2'(b)) || (queued[1] && buffer_bank[1] == 2'(b));
+      buffer_source[0][b] = queued[0] && buffer_bank[0] == 2'(b) && (older == 1'b0 || !(queued[1] && buffer_bank[1] == 2'(b)));
+      buffer_source[1][b] = queued[1] && buffer_bank[1] == 2'(b) && (older == 1'b1 || !(queued[0] && buffer_bank[0] == 2'(b)));
       return_source[b] = rir_valid && rir_bank == 2'(b) && !bank_busy[b];
       read_here[b] = bank_target[b] && !bank_forced[b];
       bank_open[b] = !read_here[b];
       return_written[b] = bank_open[b] && return_source[b] && rir_match[b];
       write_go[b] = (bank_open[b] && bank_busy[b]) || return_written[b];
       read_go[b] = bank_read && read_bank == 2'(b);
-      bank_enable[b] = read_here[b] || (bank_open[b] && (bank_busy[b] || return_written[b]));
+      bank_enable[b] = read_here[b] || (bank_open[b] && (bank_busy[b] || (return_source[b] && bank_expecting[b])));
     end
   end
 
@@ -136,19 +161,24 @@ module npf_slice_lines
     end
   end
 
-  // write buffer, a return takes the free entry or the one written out by force
-  assign target = !buffer_valid[0] ? 1'b0 : (!buffer_valid[1] ? 1'b1 : older);
-  assign enter = rir_valid && (|rir_match) && !rir_written && !rir_consumed;
-  assign keep = buffer_valid & ~buffer_written & ~buffer_consumed;
+  // Write buffer, a return takes the free entry or the one written out by force. A return that
+  // a pop takes in its lookup enters too, to be delivered from its entry in the read stage.
+  assign target = vacant[0] ? 1'b0 : (vacant[1] ? 1'b1 : older);
+  assign enter = rir_valid && (|rir_match) && !rir_written;
+  assign keep = queued & ~buffer_written;
   assign valid_next[0] = keep[0] || (enter && target == 1'b0);
   assign valid_next[1] = keep[1] || (enter && target == 1'b1);
+  assign delivering_next[0] = buffer_taken[0] || (rir_taken && target == 1'b0);
+  assign delivering_next[1] = buffer_taken[1] || (rir_taken && target == 1'b1);
 
   always_ff @(posedge slice_clk) begin
     if (reset) begin
       buffer_valid <= '0;
+      delivering <= '0;
       older <= 1'b0;
     end else begin
       buffer_valid <= valid_next;
+      delivering <= delivering_next;
       if (valid_next[0] && valid_next[1]) begin
         older <= enter ? !target : older;
       end else begin
@@ -188,19 +218,8 @@ module npf_slice_lines
     assign buffer_data[e] = data_q;
   end
 
-  // line taken from the return path for a delivery, clocked for a lookup while that path holds a line
-  assign forward_probe = lookup_probe && (rir_valid || (|buffer_valid));
-
-  npf_clock_gate u_forward_gate (
-    .clk       (slice_clk),
-    .enable    (forward_probe),
-    .scan_en   (scan_en),
-    .gated_clk (forward_clk)
-  );
-
-  always_ff @(posedge forward_clk) begin
-    forward_data <= (forward_source[0] ? rir_data : 512'd0) | (forward_source[1] ? buffer_data[0] : 512'd0) | (forward_source[2] ? buffer_data[1] : 512'd0);
-  end
+  // line of the entry being delivered, for the read stage
+  assign buffer_line = delivering[1] ? buffer_data[1] : buffer_data[0];
 
   // line banks
   npf_line_ram u_bank_0 (
@@ -249,9 +268,14 @@ module npf_slice_lines
     assert property (@(posedge slice_clk) disable iff (reset) !(read_go[b] && write_go[b]));
     assert property (@(posedge slice_clk) disable iff (reset) !read_go[b] || read_here[b]);
     assert property (@(posedge slice_clk) disable iff (reset) !write_go[b] || bank_enable[b]);
+    assert property (@(posedge clk) disable iff (reset) !(rir_valid && rir_match[b]) || bank_expecting[b]);
   end
   assert property (@(posedge slice_clk) disable iff (reset) !(enter && keep[target]));
-  assert property (@(posedge slice_clk) disable iff (reset) !forward || forward_probe);
+  assert property (@(posedge slice_clk) disable iff (reset) (buffer_taken & ~buffer_deliverable) == '0);
+  assert property (@(posedge slice_clk) disable iff (reset) (buffer_taken & buffer_written) == '0);
+  assert property (@(posedge slice_clk) disable iff (reset) !rir_taken || enter);
+  assert property (@(posedge slice_clk) disable iff (reset) $onehot0(delivering_next));
+  assert property (@(posedge slice_clk) disable iff (reset) (delivering & ~buffer_valid) == '0);
   assert property (@(posedge slice_clk) disable iff (reset) !(buffer_valid[0] && buffer_valid[1] && buffer_bank[0] == buffer_bank[1] && buffer_slot[0] == buffer_slot[1]));
 
 endmodule

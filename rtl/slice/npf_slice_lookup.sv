@@ -21,7 +21,7 @@ module npf_slice_lookup
   input  logic [RAYS-1:0]                    top_return,
   input  logic [RAYS-1:0][1:0]               top_buffer,
 
-  input  logic [1:0]                         buffer_valid,
+  input  logic [1:0]                         buffer_deliverable,
   input  logic [1:0][1:0]                    buffer_bank,
   input  logic [1:0][5:0]                    buffer_slot,
   input  logic [BANKS-1:0]                   bank_forced,
@@ -46,10 +46,8 @@ module npf_slice_lookup
   output logic [1:0]                         read_bank,
   output logic [5:0]                         read_slot,
   output logic                               forward,
-  output logic [2:0]                         forward_select,
-  output logic [2:0]                         forward_source,
-  output logic                               rir_consumed,
-  output logic [1:0]                         buffer_consumed,
+  output logic                               rir_taken,
+  output logic [1:0]                         buffer_taken,
 
   output logic                               replay_deliver,
   output logic                               release_valid,
@@ -99,6 +97,7 @@ module npf_slice_lookup
   logic [1:0]               replay_buffer;
   logic                     replay_forward;
   logic                     replay_read;
+  logic [2:0]               forward_select;
 
   // Ray state of the pop and the push, selected one-hot. Each ray has already found the record
   // of its top entry and compared it with the return path, so only the outcome is selected.
@@ -148,7 +147,7 @@ module npf_slice_lookup
   assign pop_forward = via_return || via_buffer_zero || via_buffer_one;
   assign pop_read = is_held && !bank_forced[pop_bank];
   assign pop_hit = pop_commit && (pop_forward || pop_read);
-  assign pend_ready = pop_commit && is_held && bank_forced[pop_bank];
+  assign pend_ready = pop_commit && ((is_held && bank_forced[pop_bank]) || (is_arrived && !pop_forward));
   assign pend_wait = pop_commit && is_requested && !via_return;
   assign pend_demand = pop_commit && !found;
 
@@ -167,8 +166,8 @@ module npf_slice_lookup
   // replay of the lowest ready pending entry
   assign replay_take = replay_valid && ready_any;
   assign replay_bank = ready_ray[1:0];
-  assign replay_buffer[0] = buffer_valid[0] && buffer_bank[0] == replay_bank && buffer_slot[0] == ready_slot;
-  assign replay_buffer[1] = buffer_valid[1] && buffer_bank[1] == replay_bank && buffer_slot[1] == ready_slot;
+  assign replay_buffer[0] = buffer_deliverable[0] && buffer_bank[0] == replay_bank && buffer_slot[0] == ready_slot;
+  assign replay_buffer[1] = buffer_deliverable[1] && buffer_bank[1] == replay_bank && buffer_slot[1] == ready_slot;
   assign replay_forward = replay_take && (|replay_buffer);
   assign replay_read = replay_take && !(|replay_buffer) && !bank_forced[replay_bank];
   assign replay_deliver = replay_forward || replay_read;
@@ -187,13 +186,8 @@ module npf_slice_lookup
   assign forward_select[0] = pop_commit && via_return;
   assign forward_select[1] = (pop_commit && via_buffer_zero) || (replay_take && replay_buffer[0]);
   assign forward_select[2] = (pop_commit && via_buffer_one) || (replay_take && replay_buffer[1]);
-  // The forward register may load for a pop that turns out not to forward, because its line is
-  // read only in the cycle after a forward. The source therefore waits for no error check.
-  assign forward_source[0] = pop_valid && via_return;
-  assign forward_source[1] = (pop_valid && via_buffer_zero) || (replay_take && replay_buffer[0]);
-  assign forward_source[2] = (pop_valid && via_buffer_one) || (replay_take && replay_buffer[1]);
-  assign rir_consumed = forward_select[0];
-  assign buffer_consumed = forward_select[2:1];
+  assign rir_taken = forward_select[0];
+  assign buffer_taken = forward_select[2:1];
   assign release_valid = pop_hit || replay_deliver;
 
   // pending table entry for a pop without its line
@@ -208,9 +202,8 @@ module npf_slice_lookup
   assert property (@(posedge clk) disable iff (reset) !(pop_valid && replay_valid));
   assert property (@(posedge clk) disable iff (reset) !pop_valid || pop_select == RAYS'(1) << pop_ray);
   assert property (@(posedge clk) disable iff (reset) !push_valid || push_select == RAYS'(1) << push_ray);
-  assert property (@(posedge clk) disable iff (reset) !(pop_commit && is_arrived && !via_buffer_zero && !via_buffer_one));
+  assert property (@(posedge clk) disable iff (reset) !(pop_commit && is_arrived && !pop_forward && !bank_forced[pop_bank]));
   assert property (@(posedge clk) disable iff (reset) $onehot0(forward_select));
-  assert property (@(posedge clk) disable iff (reset) $onehot0(forward_source));
-  assert property (@(posedge clk) disable iff (reset) !forward || forward_source == forward_select);
+  assert property (@(posedge clk) disable iff (reset) forward == (|forward_select));
 
 endmodule

@@ -29,10 +29,12 @@ module npf_slice_rays
   input  logic [BANKS-1:0][5:0]              rir_search_slot,
   input  logic                               rir_written,
   output logic [BANKS-1:0]                   rir_match,
+  output logic [BANKS-1:0]                   bank_awaiting,
   output logic [5:0]                         rir_ray,
   output logic [1:0]                         rir_record,
 
   input  logic [1:0]                         buffer_valid,
+  input  logic [1:0]                         buffer_deliverable,
   input  logic [1:0][1:0]                    buffer_bank,
   input  logic [1:0][5:0]                    buffer_slot,
   input  logic [1:0][5:0]                    buffer_ray,
@@ -41,11 +43,13 @@ module npf_slice_rays
   input  logic [BANKS-1:0]                   bank_forced,
 
   input  logic [RAYS-1:0]                    issue_probe,
-  input  logic [RAYS-1:0]                    issue_hit,
-  input  logic [1:0]                         issue_record,
-  input  logic [2:0]                         issue_index,
-  input  logic [5:0]                         issue_slot,
-  input  logic                               issue_demand,
+  input  logic [RAYS-1:0]                    demand_hit,
+  input  logic [1:0]                         demand_record,
+  input  logic [5:0]                         demand_slot,
+  input  logic [RAYS-1:0]                    prefetch_hit,
+  input  logic [RAYS-1:0][1:0]               prefetch_record,
+  input  logic [RAYS-1:0][2:0]               prefetch_index,
+  input  logic [RAYS-1:0][5:0]               prefetch_slot,
 
   input  logic                               clear_valid,
   input  logic [5:0]                         clear_ray,
@@ -72,12 +76,14 @@ module npf_slice_rays
   output logic [RAYS-1:0]                    held_valid,
   output logic [RAYS-1:0][1:0]               held_record,
   output logic [RAYS-1:0][2:0]               held_index,
+  output logic [RAYS-1:0]                    takeover,
   output logic                               occupied
 );
 
   logic [RAYS-1:0][RECORDS-1:0] rir_hits;
   logic [RAYS-1:0]              changed;
   logic [RAYS-1:0]              nonempty;
+  logic [RAYS-1:0]              awaiting;
 
   for (genvar r = 0; r < RAYS; r++) begin : g_ray
     logic                         pop_here;
@@ -111,6 +117,8 @@ module npf_slice_rays
     logic                         outstanding_next;
     logic [RECORDS-1:0]           release_hit;
     logic [RECORDS-1:0]           mark_hit;
+    logic [RECORDS-1:0]           demand_allocate;
+    logic [RECORDS-1:0]           prefetch_allocate;
     logic [RECORDS-1:0]           allocate_hit;
     logic [RECORDS-1:0]           written_hit;
     logic [RECORDS-1:0]           return_hit;
@@ -137,12 +145,6 @@ module npf_slice_rays
     logic                         credit;
 
     logic                         eligible_q;
-    logic [2:0]                   candidate_q;
-    logic                         credit_q;
-    logic [1:0]                   free_q;
-    logic                         held_valid_q;
-    logic [1:0]                   held_record_q;
-    logic [2:0]                   held_index_q;
     logic                         touched_q;
 
     // events on this ray
@@ -163,10 +165,11 @@ module npf_slice_rays
 
     assign top_any = |top;
     assign top_return_here = |(top & return_hit);
-    // An arrived line sits in the buffer entry that names its ray and record.
+    // An arrived line sits in the buffer entry that names its ray and record. The entry that a
+    // full buffer writes out by force is not delivered from.
     for (genvar e = 0; e < 2; e++) begin : g_buffer
-      assign top_buffer_here[e] = top_state_here == REC_ARRIVED && buffer_valid[e] && buffer_ray[e] == 6'(r) && top_pick == buffer_record[e];
-      assert property (@(posedge clk) disable iff (reset) top_buffer_here[e] == (top_state_here == REC_ARRIVED && buffer_valid[e] && buffer_bank[e] == 2'(r % BANKS) && buffer_slot[e] == top_slot_here));
+      assign top_buffer_here[e] = top_state_here == REC_ARRIVED && buffer_deliverable[e] && buffer_ray[e] == 6'(r) && top_pick == buffer_record[e];
+      assert property (@(posedge clk) disable iff (reset) top_buffer_here[e] == (top_state_here == REC_ARRIVED && buffer_deliverable[e] && buffer_bank[e] == 2'(r % BANKS) && buffer_slot[e] == top_slot_here));
     end
     assign top_held = top_state_here == REC_HELD;
 
@@ -174,10 +177,10 @@ module npf_slice_rays
     // registers, so the lookup's ray select stays off the path into the records.
     assign pop_here = pop_probe && pop_select[r] && !outstanding_q && depth_q != 4'd0;
     assign pop_free_here = top_return_here || (|top_buffer_here) || (top_held && !bank_forced[r % BANKS]);
-    assign pop_mark_here = (top_held && bank_forced[r % BANKS]) || (top_state_here == REC_REQUESTED && !top_return_here);
+    assign pop_mark_here = (top_held && bank_forced[r % BANKS]) || (top_state_here == REC_REQUESTED && !top_return_here) || (top_state_here == REC_ARRIVED && !(|top_buffer_here));
     assign push_here = push_probe && push_select[r] && (depth_q != 4'd8 || pop_here);
     assign replay_here = replay_free && replay_ray == 6'(r);
-    assign issue_here = issue_hit[r];
+    assign issue_here = demand_hit[r] || prefetch_hit[r];
     assign clear_here = clear_valid && clear_ray == 6'(r);
     assign buffer_here = (buffer_valid[0] && buffer_ray[0] == 6'(r)) || (buffer_valid[1] && buffer_ray[1] == 6'(r));
 
@@ -185,13 +188,16 @@ module npf_slice_rays
       for (int j = 0; j < RECORDS; j++) begin
         release_hit[j] = (pop_here && pop_free_here && top[j]) || (replay_here && replay_record == 2'(j));
         mark_hit[j] = pop_here && pop_mark_here && top[j];
-        allocate_hit[j] = issue_here && issue_record == 2'(j);
+        demand_allocate[j] = demand_hit[r] && demand_record == 2'(j);
+        prefetch_allocate[j] = prefetch_hit[r] && prefetch_record[r] == 2'(j);
+        allocate_hit[j] = demand_allocate[j] || prefetch_allocate[j];
         written_hit[j] = (buffer_written[0] && buffer_ray[0] == 6'(r) && buffer_record[0] == 2'(j)) || (buffer_written[1] && buffer_ray[1] == 6'(r) && buffer_record[1] == 2'(j));
         return_hit[j] = rir_valid && rir_search_bank[r % BANKS] && state_q[j] == REC_REQUESTED && slot_q[j] == rir_search_slot[r % BANKS];
       end
     end
 
-    // record next state, a delivery frees before anything else
+    // Record next state, a delivery frees before anything else. Each source of an allocation
+    // brings its own fields, so that the issue stage's late choice only enables them.
     always_comb begin
       for (int j = 0; j < RECORDS; j++) begin
         if (release_hit[j]) begin
@@ -205,16 +211,26 @@ module npf_slice_rays
         end else begin
           state_next[j] = state_q[j];
         end
-        popped_next[j] = allocate_hit[j] ? issue_demand : (popped_q[j] || mark_hit[j]);
-        index_next[j] = allocate_hit[j] ? issue_index : index_q[j];
-        slot_next[j] = allocate_hit[j] ? issue_slot : slot_q[j];
+        if (demand_allocate[j]) begin
+          popped_next[j] = 1'b1;
+          index_next[j] = 3'd0;
+          slot_next[j] = demand_slot;
+        end else if (prefetch_allocate[j]) begin
+          popped_next[j] = 1'b0;
+          index_next[j] = prefetch_index[r];
+          slot_next[j] = prefetch_slot[r];
+        end else begin
+          popped_next[j] = popped_q[j] || mark_hit[j];
+          index_next[j] = index_q[j];
+          slot_next[j] = slot_q[j];
+        end
       end
     end
 
     assign depth_next = depth_q - 4'(pop_here) + 4'(push_here);
     assign outstanding_next = !clear_here && (outstanding_q || pop_here);
 
-    // prefetch view of the ray, registered for the lanes and the issue stage
+    // prefetch view of the ray, from its current registers
     always_comb begin
       used = '0;
       free_pick = '0;
@@ -311,15 +327,10 @@ module npf_slice_rays
       slot_q <= slot_next;
       popped_q <= popped_next;
       eligible_q <= cfg_enable && found && (credit || held_below);
-      candidate_q <= top_free;
-      credit_q <= credit;
-      free_q <= free_pick;
-      held_valid_q <= held_any;
-      held_record_q <= held_pick;
-      held_index_q <= held_depth;
     end
 
-    // view is one cycle behind the records after a change
+    // After a change, eligibility and the views that lanes and the issue stage registered are a
+    // cycle behind the records.
     always_ff @(posedge clk) begin
       if (reset) begin
         touched_q <= 1'b0;
@@ -336,12 +347,13 @@ module npf_slice_rays
     assign record_popped[r] = popped_q;
     assign touched[r] = touched_q;
     assign eligible[r] = eligible_q;
-    assign candidate_index[r] = candidate_q;
-    assign has_credit[r] = credit_q;
-    assign free_record[r] = free_q;
-    assign held_valid[r] = held_valid_q;
-    assign held_record[r] = held_record_q;
-    assign held_index[r] = held_index_q;
+    assign candidate_index[r] = top_free;
+    assign has_credit[r] = credit;
+    assign free_record[r] = free_pick;
+    assign held_valid[r] = held_any;
+    assign held_record[r] = held_pick;
+    assign held_index[r] = held_depth;
+    assign takeover[r] = held_below;
     assign rir_hits[r] = return_hit;
     assign top_found[r] = top_any;
     assign top_state[r] = top_state_here;
@@ -350,6 +362,7 @@ module npf_slice_rays
     assign top_return[r] = top_return_here;
     assign top_buffer[r] = top_buffer_here;
     assign nonempty[r] = depth_q != 4'd0;
+    assign awaiting[r] = (state_q[0] == REC_REQUESTED) || (state_q[1] == REC_REQUESTED) || (state_q[2] == REC_REQUESTED) || (state_q[3] == REC_REQUESTED);
 
     // live records stay below the top, one popped record at most
     for (genvar j = 0; j < RECORDS; j++) begin : g_record
@@ -365,6 +378,7 @@ module npf_slice_rays
     assert property (@(posedge clk) disable iff (reset) $onehot0(deepest));
     assert property (@(posedge clk) disable iff (reset) held_any == (|deepest));
     assert property (@(posedge clk) disable iff (reset) !changed[r] || ray_enable);
+    assert property (@(posedge clk) disable iff (reset) !(demand_hit[r] && prefetch_hit[r]));
   end
 
   // owner of the slot in the return input register, found per bank for the bank's write enable
@@ -382,6 +396,14 @@ module npf_slice_rays
   end
 
   assign occupied = |nonempty;
+
+  // banks with a line requested
+  always_comb begin
+    bank_awaiting = '0;
+    for (int r = 0; r < RAYS; r++) begin
+      bank_awaiting[r % BANKS] = bank_awaiting[r % BANKS] || awaiting[r];
+    end
+  end
 
   assert property (@(posedge clk) disable iff (reset) $onehot0(rir_hits));
 

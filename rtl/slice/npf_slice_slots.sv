@@ -5,8 +5,7 @@ module npf_slice_slots
   input  logic                          scan_en,
   input  logic                          reset,
 
-  input  logic                          alloc_valid,
-  input  logic [1:0]                    alloc_bank,
+  input  logic [BANKS-1:0]              alloc_take,
   input  logic [BANKS-1:0]              alloc_probe,
   input  logic                          release_valid,
   input  logic [1:0]                    release_bank,
@@ -54,7 +53,7 @@ module npf_slice_slots
     logic [5:0]        first_slot_q;
     logic              refresh_q;
 
-    assign alloc_here = alloc_valid && alloc_bank == 2'(b);
+    assign alloc_here = alloc_take[b];
     assign return_here = returning && return_bank == 2'(b);
 
     always_comb begin

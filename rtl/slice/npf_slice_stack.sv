@@ -38,6 +38,7 @@ module npf_slice_stack #(
   logic [3:0]        lane_here;
   logic [3:0][6:0]   read_row;
   logic [3:0]        clash;
+  logic [3:0]        lane_clash;
   logic [3:0]        read_enable;
   logic [3:0]        write_enable;
 
@@ -47,8 +48,9 @@ module npf_slice_stack #(
       pop_here[m] = pop_read && pop_ray[1:0] == 2'(m);
       lane_here[m] = lane_read[m % LANES] && lane_ray[m % LANES][1:0] == 2'(m);
       read_row[m] = pop_target[m] ? {pop_ray[5:2], pop_index} : {lane_ray[m % LANES][5:2], lane_index[m % LANES]};
-      clash[m] = write_valid && write_macro == 2'(m) && write_row == read_row[m];
-      read_enable[m] = (pop_here[m] || lane_here[m]) && !clash[m];
+      clash[m] = write_valid && write_macro == 2'(m) && write_row == {pop_ray[5:2], pop_index};
+      lane_clash[m] = write_valid && write_macro == 2'(m) && write_row == {lane_ray[m % LANES][5:2], lane_index[m % LANES]};
+      read_enable[m] = (pop_here[m] && !clash[m]) || lane_here[m];
       write_enable[m] = write_valid && write_macro == 2'(m);
     end
   end
@@ -143,7 +145,7 @@ module npf_slice_stack #(
   // one reader a macro, and never a row read and written in one cycle
   for (genvar m = 0; m < 4; m++) begin : g_check
     assert property (@(posedge clk) disable iff (reset) !(pop_here[m] && lane_here[m]));
-    assert property (@(posedge clk) disable iff (reset) !(lane_here[m] && clash[m]));
+    assert property (@(posedge clk) disable iff (reset) !(lane_here[m] && lane_clash[m]));
     assert property (@(posedge clk) disable iff (reset) !(read_enable[m] && write_enable[m] && read_row[m] == write_row));
   end
 
