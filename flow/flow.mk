@@ -58,7 +58,7 @@ $(FLOW_LEVELS:%=build/%/placed.def): build/%/placed.def: build/%/placed.odb
 # clock tree, routing and the final layout
 # The stages after placement restart from the tree when only their own hooks change; the
 # placed stage's results stay in the work folder.
-FLOW_ROUTE_INPUTS = flow/cts_post.tcl
+FLOW_ROUTE_INPUTS = flow/cts_post.tcl flow/eco.tcl
 FINAL_FILES = final.odb final.def final.gds final.v final.spef
 $(FLOW_LEVELS:%=route-%): route-%: $(addprefix build/%/,$(FINAL_FILES))
 
@@ -71,6 +71,9 @@ $(FLOW_LEVELS:%=build/%/final.odb): build/%/final.odb: build/%/final.digest buil
 	rm -f $(call flow_results,$*)/[456]_* $(call flow_logs,$*)/[456]_*
 	$(call flow_make,$*) finish > build/$*/flow/finish.log 2>&1 || { tail -30 build/$*/flow/finish.log; exit 1; }
 	for suffix in def gds v spef odb; do cp $(call flow_results,$*)/6_final.$$suffix build/$*/final.$$suffix; done
+
+# The top's layout takes in the slice's.
+build/npf/final.odb: build/npf_slice/final.gds
 
 # the other final files come with the database
 define final_file
@@ -97,7 +100,7 @@ $(SLICE_VIEW_FILES) &: build/npf_slice/final.odb build/npf_slice/views/views.dig
 	python3 flow/abstract_pins.py $(call flow_results,npf_slice)/npf_slice_abstract.lef build/npf_slice/views/npf_slice.lef
 
 # checks, pictures and reports of the placed levels
-$(FLOW_LEVELS:%=check-floorplan-%): check-floorplan-%: build/%/placed.def
+$(FLOW_LEVELS:%=check-floorplan-%): check-floorplan-%: build/%/final.def
 	CHECK_LEVEL=$* CHECK_DEF=$< CHECK_LEFS="$(FLOW_LEFS_$*)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The top is drawn 4,200 pixels wide, because at the usual 1,600 its cells are too small to be drawn.
@@ -116,3 +119,33 @@ $(FLOW_LEVELS:%=build/%/placed_report.txt): build/%/placed_report.txt: build/%/p
 	sed -n '/^placed:/,$$p' $(call flow_logs,$*)/report_place.log > $@
 	@grep '^placed:\|^worst slack\|^tns' $@
 
+# timing of each final layout at one corner a session, and the routing check
+define final_timing
+build/$(1)/final_$(2).log: build/$(1)/final.odb build/$(1)/final.spef flow/final_timing.tcl $(FLOW_CONSTRAINTS_$(1))
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=final_$(2) CORNERS=$(2) \
+	  FINAL_ODB=$$(CURDIR)/build/$(1)/final.odb FINAL_SPEF=$$(CURDIR)/build/$(1)/final.spef > $$@.new 2>&1 \
+	  || { tail -20 $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach corner,slow fast,$(eval $(call final_timing,$(level),$(corner)))))
+
+.PHONY: $(FLOW_LEVELS:%=route-check-%)
+$(FLOW_LEVELS:%=route-check-%): route-check-%: build/%/final_slow.log build/%/final_fast.log
+	python3 scripts/route_check.py $(call flow_logs,$*)/5_2_route.log $^
+
+# flat timing across the hierarchy
+# Both levels' final netlists with their own parasitics, every slice copy by its path, one
+# corner a session: setup at the slow corner, hold at both.
+FLAT_DIR = build/flat
+FLAT_INPUTS = build/npf/final.v build/npf/final.spef build/npf_slice/final.v build/npf_slice/final.spef
+.PHONY: flat-timing
+flat-timing: $(FLAT_DIR)/flat_slow.log $(FLAT_DIR)/flat_fast.log
+	@python3 scripts/flat_summary.py $^
+
+$(FLAT_DIR)/flat_%.log: $(FLAT_INPUTS) flow/flat_timing.tcl constraints/npf_func.sdc
+	@mkdir -p $(@D)
+	$(call flow_make,npf) run RUN_SCRIPT=$(CURDIR)/flow/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$* CORNERS=$* \
+	  FLAT_CORNER=$* FLAT_TOP_NETLIST=$(CURDIR)/build/npf/final.v FLAT_TOP_SPEF=$(CURDIR)/build/npf/final.spef \
+	  FLAT_SLICE_NETLIST=$(CURDIR)/build/npf_slice/final.v FLAT_SLICE_SPEF=$(CURDIR)/build/npf_slice/final.spef \
+	  FLAT_SDC=$(CURDIR)/constraints/npf_func.sdc > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@

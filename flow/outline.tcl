@@ -1,7 +1,8 @@
 # tclsh outline.tcl slice|top die, or tclsh outline.tcl report x
 
-# placed and repaired standard cells with taps, in um2 (slice-r05)
-set placed_cell_area 9154.5
+# standard cells with taps of the final slice layout, with its tree, hold buffers and
+# repairs, in um2 (slice-r09)
+set final_cell_area 9724.6
 
 set line_macro_area [expr {33.25 * 46.8}]
 set stack_macro_area [expr {8.36 * 33.6}]
@@ -20,7 +21,7 @@ set channel_width [expr {floor(12.0 / $width_grid) * $width_grid}]
 
 # three columns and two channels across, two rows with the spine and north strip
 # between them: 3 W + 2 c = 2 (2 H + spine + north) holds the die at 2:1
-set core_area [expr {($placed_cell_area + $macro_area) / $target_utilization}]
+set core_area [expr {($final_cell_area + $macro_area) / $target_utilization}]
 set fixed_width [expr {2 * ($spine_height + $north_strip_height) - 2 * $channel_width}]
 set exact_height [expr {(-$fixed_width + sqrt($fixed_width ** 2 + 48.0 * $core_area)) / 8.0}]
 
@@ -29,7 +30,7 @@ set best_error 1.0
 foreach height [list [expr {floor($exact_height / $height_grid) * $height_grid}] \
     [expr {ceil($exact_height / $height_grid) * $height_grid}]] {
   set width [expr {round((4 * $height + $fixed_width) / 3.0 / $width_grid) * $width_grid}]
-  set utilization [expr {($placed_cell_area + $macro_area) / ($width * $height)}]
+  set utilization [expr {($final_cell_area + $macro_area) / ($width * $height)}]
   if {abs($utilization - $target_utilization) < $best_error} {
     set best_error [expr {abs($utilization - $target_utilization)}]
     set slice_height $height

@@ -16,3 +16,7 @@ slice-r07-grt,npf_slice,global route (failed with overflow),,,,78812,,36710.1,
 slice-r08-grt f3,npf_slice,global route (stack macros at the east edge; density 0.60),,,,6218,,36710.1,
 slice-r08-grt f3,npf_slice,global route (as above; density 0.55),,,,2081,,36710.1,
 slice-r08,npf_slice,GDS (netlist of slice-r06; project clock tree settings),-11.5,-1237.4,,1752,8,36710.1,64.8
+slice-r09,npf_slice,GDS (7562 flip-flops; outline of slice-r06),-51.0,-3085.3,10.8,,0,36710.1,63.0
+slice-r10,npf_slice,GDS (bank clock enable from a registered flag),5.0,0.0,4.8,,0,36710.1,63.5
+slice-r11,npf_slice,GDS (outline for 62% final),-25.7,-1995.4,6.4,,0,37637.1,62.0
+slice-r12,npf_slice,GDS (repair on the routed layout),2.9,0.0,6.4,,0,37637.1,61.7

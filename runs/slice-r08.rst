@@ -79,5 +79,18 @@ search into a line bank's clock gate enable. The bank is enabled for a return on
 the search finds the return's owner, so that a dropped return leaves the SRAM off; that
 search is 12 levels deep. The whole flow from the netlist to GDS took about 6 minutes.
 
-Not checked here: hold at the fast corner with extracted parasitics, sign-off, and
-the 1,000 flip-flop chain limit (8,840 flip-flops, unchanged netlist).
+A second run through ``make route-npf_slice views-npf_slice``, with every pin on M3 and
+the middle columns a grid step apart, ended with no router violation. Timed with its
+extracted parasitics and the project's constraints (``make route-check-npf_slice``), one
+corner a session::
+
+   PASS drc: 0 router violations after detailed routing
+   FAIL setup: worst setup slack -7.2 ps at the slow corner
+   PASS hold: worst hold slack 7.0 ps at the slow corner
+   PASS hold: worst hold slack 5.9 ps at the fast corner
+
+Its five worst setup ends are input registers of ``push_entry`` and ``rsp_data``
+(-7.2 to -3.1 ps, TNS -27.6 ps), whose gated clocks arrive ahead of the mean.
+
+Not checked here: sign-off, and the 1,000 flip-flop chain limit (8,840 flip-flops,
+unchanged netlist).

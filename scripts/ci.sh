@@ -23,35 +23,38 @@ step() {
 }
 
 # An own check's failing item is open, not failed, while signoff/pending lists it under
-# LEVEL_floorplan_CATEGORY, CATEGORY being the word before the colon of its FAIL line.
-floorplan() {
-  local level=$1
-  local log=build/ci.floorplan.$level.log
-  make check-floorplan-$level > "$log" 2>&1
+# KEY_CATEGORY, CATEGORY being the word before the colon of its FAIL line. A check that
+# fails without such a line has failed.
+listed() {
+  local key=$1
+  shift
+  local log=build/ci.$key.log
+  "$@" > "$log" 2>&1
   local status=$?
   grep -E "^(PASS|FAIL)|failures" "$log"
   if [ $status -eq 0 ]; then
     return 0
   fi
-  if ! grep -q "^FAIL" "$log"; then
+  if ! grep -q "^FAIL [a-z -]*:" "$log"; then
+    tail -20 "$log"
     return 1
   fi
   local category
-  for category in $(grep "^FAIL" "$log" | sed -E 's/^FAIL ([a-z -]+):.*/\1/' | tr ' ' '_' | sort -u); do
-    if ! grep -qE "^${level}_floorplan_${category}[[:space:]]" signoff/pending; then
-      echo "not listed in signoff/pending: ${level}_floorplan_${category}"
+  for category in $(grep "^FAIL [a-z -]*:" "$log" | sed -E 's/^FAIL ([a-z -]+):.*/\1/' | tr ' ' '_' | sort -u); do
+    if ! grep -qE "^${key}_${category}[[:space:]]" signoff/pending; then
+      echo "not listed in signoff/pending: ${key}_${category}"
       return 1
     fi
-    echo "open, listed in signoff/pending: ${level}_floorplan_${category}"
+    echo "open, listed in signoff/pending: ${key}_${category}"
   done
   return 0
 }
 
 mkdir -p build
 
-# function: testbench, mutants at both levels
-step "signoff npf lock,design,bench,mutants" \
-  signoff run signoff/npf.toml --only lock,design,bench,mutants --out build/signoff/npf.ci
+# function: testbench, mutants and coverage at the top, which holds the slice's RTL too
+step "signoff npf lock,design,bench,coverage,mutants" \
+  signoff run signoff/npf.toml --only lock,design,bench,coverage,mutants --out build/signoff/npf.ci
 step "signoff npf_slice lock,design" \
   signoff run signoff/npf_slice.toml --only lock,design --out build/signoff/npf_slice.ci
 
@@ -59,14 +62,22 @@ step "signoff npf_slice lock,design" \
 step "synthesis" make synth
 step "netlist shares npf_slice" python3 scripts/netlist_shares.py build/npf_slice/synth.v --top npf_slice
 step "netlist shares npf" python3 scripts/netlist_shares.py build/npf/synth.v --top npf
+step "outputs known after reset" make xcheck
 
-# layout at full size, as far as the flow goes
-step "layout npf_slice" make place-npf_slice
-step "early npf_slice" signoff run signoff/npf_slice.toml --early build/npf_slice/placed.def --out build/signoff/npf_slice.early
-step "floorplan check npf_slice" floorplan npf_slice
-step "layout npf" make place-npf
-step "early npf" signoff run signoff/npf.toml --early build/npf/placed.def --out build/signoff/npf.early
-step "floorplan check npf" floorplan npf
+# layout at full size through detailed routing, slice first, since the top reads its views
+for level in npf_slice npf; do
+  if [ $level = npf ]; then
+    step "slice views" make views-npf_slice
+  fi
+  step "placement $level" make place-$level
+  step "early $level" signoff run signoff/$level.toml --early build/$level/placed.def --out build/signoff/$level.early
+  step "routing $level" make route-$level
+  step "floorplan check $level" listed ${level}_floorplan make check-floorplan-$level
+  step "route check $level" listed ${level}_route make route-check-$level
+  step "equivalence $level" make eqcheck-$level
+  step "scan shift $level" make scan-shift-$level
+done
+step "flat timing" listed flat_timing make flat-timing
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -24,6 +24,7 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLICE_VIEWS)/npf_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/npf_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/npf_slice_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/npf_slice/final.gds
 
 # DFFHQx4 has no scan twin. The platform sets this list with '=', so it is overridden here.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -59,6 +60,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC := $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_DIR)/../cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_pre.tcl
+
+# repair of what misses after routing
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/../eco.tcl
 
 # routing: M7 alone over the slices, M8 and M9 for the grid
 export MIN_ROUTING_LAYER = M2

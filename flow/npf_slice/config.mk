@@ -59,7 +59,8 @@ export CONSTRAINTS_SDC := $(SDC_FILE)
 export POST_CTS_TCL = $(SLICE_DIR)/../cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
 
-# routing
+# routing, and the repair of what misses after it
+export POST_DETAIL_ROUTE_TCL = $(SLICE_DIR)/../eco.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6

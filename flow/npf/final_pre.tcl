@@ -1,0 +1,5 @@
+# supply layers above M7
+# The platform gives M8 and M9 no resistance, which stops the flow's own drop analysis.
+# These are the extraction rules' figures, in ohms per micron of a minimum-width wire.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
