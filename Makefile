@@ -8,7 +8,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/eqcheck.mk
 
-.PHONY: all model bench shares ci clean
+.PHONY: all model bench shares ci clean bumps
 
 all: synth
 
@@ -24,6 +24,10 @@ shares: synth
 
 ci:
 	bash scripts/ci.sh
+
+# supply feed points of the bump array for sign-off's IR check, generated and committed
+bumps: scripts/bump_sources.py flow/npf/grid.tcl flow/outline.tcl
+	python3 scripts/bump_sources.py flow/npf/grid.tcl $$(tclsh flow/outline.tcl top die | cut -d' ' -f3,4) signoff/npf_bumps.toml
 
 clean:
 	rm -rf build/*

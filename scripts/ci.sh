@@ -58,6 +58,9 @@ step "signoff npf lock,design,bench,coverage,mutants" \
 step "signoff npf_slice lock,design" \
   signoff run signoff/npf_slice.toml --only lock,design --out build/signoff/npf_slice.ci
 
+# the committed bump feed points follow the grid and the outline
+step "bump sources up to date" bash -c 'make -s bumps > /dev/null && git diff --exit-code signoff/npf_bumps.toml'
+
 # synthesis and the own netlist checks
 step "synthesis" make synth
 step "netlist shares npf_slice" python3 scripts/netlist_shares.py build/npf_slice/synth.v --top npf_slice

@@ -1,4 +1,4 @@
-include = "signoff/npf.limits.toml"
+include = ["signoff/npf.limits.toml", "signoff/npf_bumps.toml"]
 design = "designs/npf.json"
 patience = 3
 
