@@ -7,6 +7,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include tools/checks.mk
 include tools/eqcheck.mk
+include tools/power.mk
 
 .PHONY: all model bench shares ci clean bumps
 

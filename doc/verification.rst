@@ -227,15 +227,98 @@ and then the testbench. The includes of ``tb/npf_tb.sv`` are relative to the roo
 The macro models refer to ``npf_tb_pkg``, so every build that uses them needs ``tb/npf_tb_pkg.sv``. ``+trace`` prints
 every register transfer, request, return, push and pop.
 
+Power checks
+------------
+
+The standard-cell power budget (idle at most 15% and one slice at most 40% of full load, at TT on the routed netlist),
+the SRAM clocks and enables (review finding R10) and the SRAM power for the IR analysis are measured on the routed
+netlists with the testbench's own runs ``+test=workload``, ``+test=idle`` and ``+test=one_slice``. The top's netlist is
+simulated with the slice's netlist for its six instances, the kit's cell models (RVT, with renamed copies for LVT and
+SLVT) and the macro models of ``sim/``. Flip-flops start at random and memories and testbench variables at 0, so that no
+net is unknown inside a window, and every run must still end with ``BENCH PASS``. The harness ``scripts/power_tb.sv``
+holds ``npf_tb``, marks the windows below in the log and dumps the value changes of ``dut`` over them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Power window
+     - SRAM windows
+   * - ``workload``
+     - the 1,000-cycle throughput window
+     - the same
+   * - ``idle``
+     - the first armed spell of the SRAM watch: register traffic, bus noise and foreign returns with no ray resident
+     - both armed spells
+   * - ``one_slice``
+     - from 500 cycles after the traffic starts, when the slice's rays have settled, until it stops (2,000 cycles)
+     - the armed spell, from reset to the end of the run
+
+The dump is reduced to SAIF over the power window (``scripts/power_activity.py``). It holds each pin's settled value
+at every time step, so glitches inside a step are not counted. The router then reads the TT Liberty of all three Vt
+and of both macros, both netlists linked as one design, the top's ``func`` constraints for port drivers and loads,
+the top's SPEF, the slice's SPEF once for each instance (``read_spef -path``) and the SAIF (``read_saif``), and
+reports the power of every cell (``scripts/power_report.tcl``). A run's standard-cell power is the sum over the
+top's own cells and the cells of each slice instance, with the SRAM macros left out and reported on their own. The
+check fails when a target is missed, when more than 5% of the pins have no activity of their own, or when the cells
+do not add up to the report's total within 0.5%.
+
+The SRAM checks read the same dumps. For every port of every macro they count the clock toggles, the chip enable
+toggles (``ce_in``, ``ren_in``, ``wen_in``) and the time enabled or unknown in each SRAM window. In ``idle`` every
+count must be 0. In ``one_slice`` they must be 0 outside the active slice named in the run's log, and the active
+slice must show clock edges. An access is a rising clock edge with the chip enable high just before the edge, and
+``we_in`` decides between read and write. At ``a`` accesses a cycle on each port, a macro takes
+``P / n * sum(a + 0.05 * (1 - a))`` over its ``n`` ports, with ``P`` = 3.0 mW for ``fakeram7_64x256`` and 1.8 mW
+for ``fakeregfile_128x64`` at one access a cycle on every port. More than one access a cycle, or none at full load,
+fails the check. The largest instance of each macro gives its ``macro_mw`` for the IR analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make power-ratios``
+     - table of each run's window, top cells, each slice's cells, the sum, its ratio to full load, the target and the
+       verdict, with the SRAM macros' Liberty power beside it
+   * - ``make power-sram-enables``
+     - table of the SRAM clock and enable counts by run, window and slice
+   * - ``make power-sram-ir``
+     - access rates and power by macro, ``build/power/sram_power.tsv`` (each instance) and
+       ``build/power/sram_macro_mw.toml`` (``[power]`` settings for sign-off)
+   * - ``make power-checks``
+     - the three above
+   * - ``make power-ratios-bad``
+     - fails: the slice's own clock gate and the 64 ray record gates held open
+       (``tests/cases/power_gates_open.sed``) in the idle run, against the good full load
+   * - ``make power-sram-enables-bad``, ``make power-sram-ir-bad``
+     - fail: small dumps of a two-slice top (``tests/cases/power_case_*``), with an SRAM enabled and clocked while
+       idle, and at full load a port clocked twice a cycle and a macro never accessed
+
+The inputs are ``build/npf/final.v``, ``build/npf/final.spef``, ``build/npf_slice/final.v`` and
+``build/npf_slice/final.spef``. The checks never start the layout flow, and a missing input fails them.
+``POWER_TOP_NETLIST``, ``POWER_TOP_SPEF``, ``POWER_SLICE_NETLIST`` and ``POWER_SLICE_SPEF`` point at other files, and
+``POWER_DIR`` at another folder for the results (``build/power`` by default). While no routed top exists, the placed
+top serves, with parasitics estimated from its placement (``make power-placed-top`` writes both to
+``build/power/placed/``), together with a routed slice of an earlier RTL::
+
+    make power-checks POWER_DIR=build/power/dev \
+      POWER_TOP_NETLIST=build/power/placed/npf.v POWER_TOP_SPEF=build/power/placed/npf.spef \
+      POWER_SLICE_NETLIST=SLICE.v POWER_SLICE_SPEF=SLICE.spef
+
+The tables of such a run are headed as a development run with the files that it read. Its top has no clock tree
+(each clock net drives its flip-flops directly), so its figures are estimates. The three runs take about 4
+minutes on 4 threads. The full-load run is the largest: its dump is about 0.8 GB, and it takes about 1.5 GB of memory
+in the simulator and 2.5 GB in the router.
+
 What is not checked here
 ------------------------
 
 The testbench sees only the ports, so the following are left to other checks: that no two slices drive the delivery
 merge in one cycle, the clock gating ratio and the slice clock gate itself (only its effect on the SRAMs is seen), the
-floorplan findings (R9, R11) and the power figures (R10). The full-load run keeps stacks at most four deep, because
-deeper stacks with C = 4 need more than one request a cycle. Stacks deeper than C are covered by the directed case
-above. ``CREDIT_LIMIT`` and ``SCAN_DISTANCE`` are written only with their unused bits at 0, since the specification
-does not say whether saturation applies to the field or to the whole written word. The exact cycle of a register
-write, and so the same-cycle rules of ``STATUS`` and ``DROPPED_RETURNS``, cannot be seen at the ports: the checks
-accept any cycle of the transfer. The count of ``DROPPED_RETURNS`` is not driven to its saturation at 0xFFFF, which
-would take 65,535 cycles.
+floorplan findings (R9, R11) and the power figures (R10, section Power checks). The full-load run keeps stacks at most
+four deep, because deeper stacks with C = 4 need more than one request a cycle. Stacks deeper than C are covered by the
+directed case above. ``CREDIT_LIMIT`` and ``SCAN_DISTANCE`` are written only with their unused bits at 0, since the
+specification does not say whether saturation applies to the field or to the whole written word. The exact cycle of a
+register write, and so the same-cycle rules of ``STATUS`` and ``DROPPED_RETURNS``, cannot be seen at the ports: the
+checks accept any cycle of the transfer. The count of ``DROPPED_RETURNS`` is not driven to its saturation at 0xFFFF,
+which would take 65,535 cycles.
