@@ -81,6 +81,7 @@ for level in npf_slice npf; do
   step "scan shift $level" make scan-shift-$level
 done
 step "flat timing" listed flat_timing make flat-timing
+step "power ratios and SRAM enables" make power-checks
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
