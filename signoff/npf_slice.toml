@@ -57,3 +57,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# SRAM power for IR, from the full-load run's access counts on the routed netlists: 3.0 mW
+# (64x256) and 1.8 mW (128x64) at one access a cycle a port, 5% of that while disabled,
+# taken from the busiest instance (make power-sram-ir)
+[power]
+macro_mw.fakeram7_64x256 = 0.432
+macro_mw.fakeregfile_128x64 = 0.218

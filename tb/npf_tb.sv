@@ -8,8 +8,11 @@ module npf_tb;
   real reg_period_ns = 5.0;
   logic clk = 0;
   logic reg_clk = 0;
-  logic rst_n = 0;
-  logic reg_rst_n = 0;
+  // The resets start high, so that power_up's first assertion is an edge: a two-state
+  // start gives the asynchronous resets no edge otherwise, and registers and assertions
+  // would run from their random start until the first clock.
+  logic rst_n = 1;
+  logic reg_rst_n = 1;
 
   initial begin
     real period;

@@ -9,7 +9,7 @@ PROJECT_DIR := $(abspath $(SLICE_DIR)/../..)
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/npf_slice/synth.v
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/npf_slice_func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/npf_slice_layout.sdc
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 
 # libraries
