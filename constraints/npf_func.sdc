@@ -50,7 +50,14 @@ if {![info exists test_ports_free]} {
   set_false_path -from [get_ports scan_in*]
 } else {
   # scan enable
-  # It changes only between shift and capture, with a shift cycle of 10 ns to settle, so
-  # the layout holds it to its own buffer tree within a cycle and to hold.
+  # It changes only between shift and capture, with a shift cycle of 10 ns to settle. The
+  # slices' views take their own scan enable trees as setup at their pins (up to 360 ps
+  # over a cycle in the first try), so the top leaves it untimed and repair only sizes its
+  # buffers.
   set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  # scan ports
+  # Their setup is shift mode's, with 4 ns outside; their hold stays, for repair.
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }

@@ -19,8 +19,9 @@ Outline
 
 The slice is sized so that cells, taps and macros fill 62% of its core, the way sign-off
 counts utilization. The twelve macros take 13,572.4 um2 (8 x 33.25 x 46.8 um and
-4 x 8.36 x 33.6 um). The cell area is the placed and repaired area with taps, because
-scan, port buffers and timing repair add 25 to 40% to the synthesized area.
+4 x 8.36 x 33.6 um). The cell area is that of the final layout with taps, because scan,
+port buffers, the clock tree, hold buffers and timing repair add 25 to 45% to the
+synthesized area.
 
 The slice's aspect is not free. Three slices and two plain channels across must equal
 twice the height of two slices, the spine and the north strip, which holds the block at
@@ -49,12 +50,17 @@ exact one, the one nearer 62% is taken.
      - 247.536 x 141.480
      - 62.34%, 62.81%, 62.99% (slice-r04: 8,488.2 um2); slice-r05 64.89% after the
        timing rework (9,154.5 um2)
-   * - slice-r06
+   * - slice-r06 to slice-r10
      - 9,154.5, measured in slice-r05
      - 252.720 x 145.260
-     - 61.48% (8,996.5 um2)
+     - 61.48% placed (slice-r06); 63.5% final (slice-r10)
+   * - slice-r11 to slice-r13
+     - 9,724.6, final area of slice-r10
+     - 255.312 x 147.420
+     - 61.7% final (slice-r13, 23,223 um2 with macros)
 
-The outline is derived once more from the final netlist and frozen with the RTL.
+This outline is frozen with the RTL: slice 255.312 x 147.420 um (core 37,638 um2), block
+789.264 x 394.740 um (311,554 um2), ratio 1.999.
 
 Line macros
 ~~~~~~~~~~~
@@ -76,7 +82,8 @@ A channel carries four macros' data pins, two on each side and two high, and the
 of its mouth, so it takes all the width that the spans leave. A row piece shorter than
 14 um beside a macro gets no tap, which sets the spans: the west span is 14 um of rows and
 a halo (15.120 um on the width grid), and the east span holds the stack macros and 14 um
-of rows beside them (24.624 um). The channels are then 39.744 um wide.
+of rows beside them (24.624 um). The channels are then 41.040 um wide in the frozen
+outline.
 
 Stack macros
 ~~~~~~~~~~~~
@@ -160,10 +167,10 @@ Block
      - Size (um)
      - Contents
    * - Die
-     - 781.488 x 390.420 (ratio 2.002, top-r05)
+     - 789.264 x 394.740 (ratio 1.999, top-r10)
      - core equal to the die
    * - Slices
-     - 252.720 x 145.260 each
+     - 255.312 x 147.420 each
      - ``u_slice_0``/``1`` west, ``2``/``3`` middle, ``4``/``5`` east; even numbers in
        the north row (R0), odd in the south row (MX)
    * - Plain channels

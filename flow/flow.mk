@@ -99,19 +99,19 @@ $(SLICE_VIEW_FILES) &: build/npf_slice/final.odb build/npf_slice/views/views.dig
 	cp $(addprefix $(call flow_results,npf_slice)/,$(notdir $(filter %.lib,$(SLICE_VIEW_FILES)))) build/npf_slice/views/
 	python3 flow/abstract_pins.py $(call flow_results,npf_slice)/npf_slice_abstract.lef build/npf_slice/views/npf_slice.lef
 
-# checks, pictures and reports of the placed levels
+# checks and pictures of the final layouts, reports of the placed levels
 $(FLOW_LEVELS:%=check-floorplan-%): check-floorplan-%: build/%/final.def
 	CHECK_LEVEL=$* CHECK_DEF=$< CHECK_LEFS="$(FLOW_LEFS_$*)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The top is drawn 4,200 pixels wide, because at the usual 1,600 its cells are too small to be drawn.
 PICTURE_WIDTH_npf_slice = 1600
 PICTURE_WIDTH_npf = 4200
-$(FLOW_LEVELS:%=picture-%): picture-%: build/%/placed.def
-	PICTURE_LEFS="$(FLOW_LEFS) $(FLOW_LEFS_$*)" PICTURE_DEF=$< PICTURE_PNG=$(IMAGE_DIR)/$*_placed.png \
+$(FLOW_LEVELS:%=picture-%): picture-%: build/%/final.def
+	PICTURE_LEFS="$(FLOW_LEFS) $(FLOW_LEFS_$*)" PICTURE_DEF=$< PICTURE_PNG=$(IMAGE_DIR)/$*_final.png \
 	  PICTURE_WIDTH=$(PICTURE_WIDTH_$*) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/flow/picture.log 2>&1 \
 	  || { tail build/$*/flow/picture.log; exit 1; }
-	convert $(IMAGE_DIR)/$*_placed.png -resize 1000x $(IMAGE_DIR)/$*_placed_small.png
+	convert $(IMAGE_DIR)/$*_final.png -resize 1000x $(IMAGE_DIR)/$*_final_small.png
 
 $(FLOW_LEVELS:%=build/%/placed_report.txt): build/%/placed_report.txt: build/%/placed.odb flow/report_place.tcl
 	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \

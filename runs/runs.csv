@@ -20,3 +20,9 @@ slice-r09,npf_slice,GDS (7562 flip-flops; outline of slice-r06),-51.0,-3085.3,10
 slice-r10,npf_slice,GDS (bank clock enable from a registered flag),5.0,0.0,4.8,,0,36710.1,63.5
 slice-r11,npf_slice,GDS (outline for 62% final),-25.7,-1995.4,6.4,,0,37637.1,62.0
 slice-r12,npf_slice,GDS (repair on the routed layout),2.9,0.0,6.4,,0,37637.1,61.7
+slice-r13,npf_slice,GDS (layout constraints with scan_en free),6.0,0.0,6.7,,0,37637.1,61.7
+top-r06,npf,GDS (scratch; slice of slice-r08),-324.9,,-14.6,,0,,
+top-r07,npf,GDS (delivery gates from the east ingress),-75.5,-11902.6,-18.3,,0,,
+top-r08,npf,GDS (repair on the routed layout),-24.1,-4192.5,13.9,,0,,
+top-r09,npf,GDS (layout constraints with scan_en free),-361.1,-41658.0,3.2,,0,,
+top-r10,npf,GDS (scan ports' setup left to shift mode in the layout constraints),-23.3,,13.3,,0,311554.1,

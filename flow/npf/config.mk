@@ -66,10 +66,6 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_pre.tcl
 
 # repair of what misses after routing
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/../eco.tcl
-# The delivery stage's registers are clocked about 90 ps ahead of the slices' registers
-# that feed them across the spine; 60 ps of skew on such paths took the routed top from
-# -19.9 to -10.1 ps in a trial.
-export ECO_USEFUL_SKEW = 60
 
 # routing: M7 alone over the slices, M8 and M9 for the grid
 export MIN_ROUTING_LAYER = M2
