@@ -8,7 +8,7 @@ north row is placed R0 and the south row MX and both face the spine. The sizes b
 from ``flow/outline.tcl``, which both levels' configurations call, and the scripts find
 every macro, port and slice by query.
 
-.. image:: images/npf_placed.png
+.. image:: images/npf_final.png
    :width: 100%
 
 Slice
@@ -142,9 +142,11 @@ Power grid
 ~~~~~~~~~~
 
 The slice's grid uses M1 to M6. M1 and M2 follow the rows, M5 straps (0.12 um, VDD and
-VSS pairs every 5.4 um) cross the macros' M4 supply stripes, which a macro grid joins
+VSS pairs every 2.7 um) cross the macros' M4 supply stripes, which a macro grid joins
 with M4 to M5 vias, and M6 straps (0.288 um, pairs every 5.4 um) are the slice's supply
-pins for the top. IR drop of the slice has not been analysed yet.
+pins for the top. The slice's share of the drop is 0.6% at full load. With the M5 pairs
+every 5.4 um the drop was 0.639% (slice-r13), most of it along the 0.018 um row rails
+between the straps; every 2.7 um it is 0.252% (slice-r14), and setup still meets.
 
 Scan
 ~~~~

@@ -26,3 +26,4 @@ top-r07,npf,GDS (delivery gates from the east ingress),-75.5,-11902.6,-18.3,,0,,
 top-r08,npf,GDS (repair on the routed layout),-24.1,-4192.5,13.9,,0,,
 top-r09,npf,GDS (layout constraints with scan_en free),-361.1,-41658.0,3.2,,0,,
 top-r10,npf,GDS (scan ports' setup left to shift mode in the layout constraints),-23.3,,13.3,,0,311554.1,
+slice-r14,npf_slice,GDS (M5 straps every 2.7 um; scratch),0.5,0.0,4.9,,0,37637.1,

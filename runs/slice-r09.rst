@@ -73,3 +73,22 @@ estimate read -28.5 ps; after it the final layout meets every check::
    pass scan: chain 0, 945 flops on clk  (chains 945 and 946)
 
 The whole flow from RTL to GDS and views took 4 minutes 49 seconds.
+
+slice-r13 and slice-r14
+-----------------------
+
+slice-r13 is slice-r12 with the layout constraints that leave scan_en free: the scan enable
+gets a buffer tree (sign-off had read 0.39 ns of slew at the scan flops' SE pins) and the
+shift paths their hold repair. Its whole sign-off run (65 minutes, most of it in the
+constraint audits) passed 23 checks, among them slack in every mode and corner,
+electrical, clocks, routing, DRC, LVS, equivalence and power, and failed coverage,
+mutants, gatesim, record and IR::
+
+   fail drop/VDD: 0.605 % (at most 0.6), 4.23 mV at clkbuf_leaf_0__009872_ (158.166, 60.75)
+   fail drop/VSS: 0.63943 % (at most 0.6), 4.48 mV at clkbuf_leaf_0__009872_ (158.166, 61.02)
+
+slice-r14, in a scratch work folder, put the M5 straps every 2.7 um instead of 5.4 um,
+which halves the row rails' span between them. Sign-off's IR check alone then read
+0.252% (VDD) and 0.221% (VSS); the route check passed with setup +0.5 ps and hold +9.3 /
++4.9 ps. The grid change is committed after the whole runs of that session, which used the
+layout of slice-r13; the top has not been routed against slice-r14.
