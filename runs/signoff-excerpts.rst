@@ -1,8 +1,43 @@
 Sign-off report excerpts
 ========================
 
-Lines of the sign-off command's reports from the CI run on a clean clone of commit c150787
-(bash .ci/run, empty home folder, 17 minutes, ``ci: 11 passed, 0 failed``).
+Whole runs of the sign-off command, one at a time, on the final layouts of commit dde7c7f
+(slice-r13, top-r10).
+
+Slice, whole run (3,882 s, most of it in the constraint audits)::
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  bench        4 of 4 items passed
+   FAIL  coverage     2 of 3 items passed
+           fail branches: 85 % (at least 90), 153 of 180 covered
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  gatesim      0 of 2 items passed
+           fail synth/test=workload: fails from seed2: npf_request_fifo.sv:105: Assertion failed
+   FAIL  mutants      1 of 2 items passed
+           fail all: 40 % (at least 85), 12 of 30 caught
+   PASS  power        3 of 3 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 0.605 % (at most 0.6), 4.23 mV at clkbuf_leaf_0__009872_ (158.166, 60.75)
+           fail drop/VSS: 0.63943 % (at most 0.6), 4.48 mV at clkbuf_leaf_0__009872_ (158.166, 61.02)
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          29 of 29 items passed
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL npf_slice (not signed off): 23 passed; failed: coverage, mutants, gatesim, ir, record
+
+With the M5 straps every 2.7 um (slice-r14), the IR check alone read 0.252% and 0.221%.
+
+Earlier excerpts
+----------------
+
+From the CI run on a clean clone of commit c150787 (17 minutes, ``ci: 11 passed, 0 failed``).
 
 Top, function checks::
 

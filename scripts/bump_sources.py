@@ -25,8 +25,9 @@ if set(straps) != {"M8", "M9"} or straps["M8"] != straps["M9"]:
     sys.exit(f"bump_sources: M8 and M9 straps not found alike in {grid}: {straps}")
 width, spacing, pitch, offset = straps["M9"]
 
-# strap centres: the first strap of a pair is VDD, the second VSS
-centre = {"VDD": offset + width / 2, "VSS": offset + width + spacing + width / 2}
+# strap centres: the grid lays a pair's first strap centred on the offset and the second
+# one width and spacing further, ground first (as the routed top's DEF shows)
+centre = {"VSS": offset, "VDD": offset + width + spacing}
 points = {"VDD": [], "VSS": []}
 columns = int((die_width - centre["VSS"]) // pitch) + 1
 rows = int((die_height - centre["VSS"]) // pitch) + 1

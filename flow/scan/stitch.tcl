@@ -146,9 +146,20 @@ foreach clock $domain_names {
 
     # The scan output was tied in the netlist, through a buffer or not. The tie and its
     # buffer go once they drive nothing.
+    # A tie that synthesis shares with other loads stays, under a name of its own, because a
+    # net named as the port but apart from it reads as a second driver of the port.
     set tie_net [$scan_out getNet]
     if {$tie_net ne "NULL"} {
       $scan_out disconnect
+      set loads 0
+      foreach iterm [$tie_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0 && [$tie_net getName] eq [$scan_out getName]} {
+        $tie_net rename "[$tie_net getName]_tie"
+      }
       remove_undriven_tie $tie_net
     }
     $scan_out connect $previous
