@@ -367,9 +367,10 @@ readies, ``nc_req_valid`` and ``tu_line_valid`` asynchronously, so the ports go 
 use the asynchronous clear of their own domain's reset. Data registers have no reset.
 
 Control flip-flops use a synchronous reset from a registered copy of the synchronizer's output. Each copy is one
-ordinary flip-flop placed in the region that it serves, so no synchronous reset has to cross the die and fan out in the
-same cycle. The copies assert and release one edge after the synchronizer. In the first edge of a reset the control
-flip-flops still run, but the ports are already closed, and what they load then is cleared at the next edge.
+flip-flop placed in the region that it serves, so no synchronous reset has to cross the die and fan out in the same
+cycle. The copies are cleared asynchronously with the synchronizer and released one edge after it, so every control
+flip-flop takes the reset at the first edge after ``rst_n`` falls. The copies have an asynchronous clear and are
+therefore left out of the scan chains, as are the synchronizers.
 
 .. list-table::
    :header-rows: 1

@@ -10,10 +10,6 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# where a level asks for it, the routed tree first spends some skew on late data paths
-if {[info exists ::env(ECO_USEFUL_SKEW)]} {
-  repair_clock_tree -useful_skew $::env(ECO_USEFUL_SKEW) -extract_args [list -ext_model_file $::env(RCX_RULES)]
-}
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 3
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -25,14 +25,23 @@ module npf_reset_control (
   );
 
   // One registered copy for each region of the spine, so that no synchronous reset has to cross the die and fan out
-  // in the same cycle. The copies follow the synchronizer one edge late, both in and out of reset. The west end has
-  // a further copy for each request queue, since its queues hold most of the top's control flip-flops.
-  always_ff @(posedge clk) begin
-    rst_west_n <= rst_sync_n;
-    rst_queue_n <= {6{rst_sync_n}};
-    rst_middle_n <= rst_sync_n;
-    rst_east_n <= rst_sync_n;
-    rst_register_n <= rst_sync_n;
+  // in the same cycle. The west end has a further copy for each request queue, since its queues hold most of the
+  // top's control flip-flops. The copies are cleared with the synchronizer and released one edge after it, so that
+  // no region runs on from its own state once the reset has been asserted.
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      rst_west_n <= 1'b0;
+      rst_queue_n <= '0;
+      rst_middle_n <= 1'b0;
+      rst_east_n <= 1'b0;
+      rst_register_n <= 1'b0;
+    end else begin
+      rst_west_n <= 1'b1;
+      rst_queue_n <= '1;
+      rst_middle_n <= 1'b1;
+      rst_east_n <= 1'b1;
+      rst_register_n <= 1'b1;
+    end
   end
 
   // start-up counts, one for each region that opens a port. The ports open at the fourth edge after the synchronizer
