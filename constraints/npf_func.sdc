@@ -38,7 +38,13 @@ set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
 # reg_rst_n bounded alike, after its register port budget
 set_max_delay -ignore_clock_latency [expr {$north_budget + 833}] -from [get_ports reg_rst_n]
 # no hold check on a reset that has no fixed phase to either clock
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports rst_n]
+if {![info exists test_ports_free]} {
+  # reg_rst_n alike
+  set_false_path -hold -from [get_ports reg_rst_n]
+}
+# The layout keeps the removal check of reg_rst_n at its synchronizer, which shift mode
+# times at shift speed, so that hold repair mends it (sign-off read -62 ps there in shift).
 
 if {![info exists test_ports_free]} {
   # scan outputs

@@ -199,7 +199,8 @@ Exceptions
      - Both resets are asserted asynchronously and released through a two-flop reset synchronizer in each domain, so
        only their wires to those synchronizers are bounded, to one ``clk`` period after the input delay. ``reg_rst_n``
        carries the register port budget as its input delay. A reset has no fixed phase to either clock, so hold is
-       not checked.
+       not checked. The layout's constraints keep the removal check of ``reg_rst_n`` at its synchronizer, which the
+       shift mode times, so that hold repair gives that wire its delay.
 
 At the slice ``rst_n`` comes from the top's ``clk``-domain reset synchronizer, so in func and shift it is timed as an
 ordinary input within the spine budget.

@@ -3,6 +3,15 @@
 # mended here on the routed database, which is kept as it was first routed.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_first.odb
 source [file dirname [info script]]/dont_use.tcl
+
+# Parasitics come before the constraints, because the port budgets take the register
+# nearest the mean clock arrival as their reference when the constraints are read. Read on
+# the estimates of the tree step, the repair reported +1.6 ps, and the routed layout's own
+# timing then read -68.5 ps on the output ports (top-r11).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_first.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_first.spef
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
