@@ -27,3 +27,10 @@ top-r08,npf,GDS (repair on the routed layout),-24.1,-4192.5,13.9,,0,,
 top-r09,npf,GDS (layout constraints with scan_en free),-361.1,-41658.0,3.2,,0,,
 top-r10,npf,GDS (scan ports' setup left to shift mode in the layout constraints),-23.3,,13.3,,0,311554.1,
 slice-r14,npf_slice,GDS (M5 straps every 2.7 um; scratch),0.5,0.0,4.9,,0,37637.1,
+slice-r15,npf_slice,GDS (grid of slice-r14; repair reads constraints on extracted parasitics),1.2,0.0,5.2,,0,37637.1,62.36
+top-r11,npf,GDS (reset copies with the synchronizer; reg_rst_n removal repaired),-68.5,-1412.4,13.1,,0,311554.1,
+top-r11-fence40,npf,global route (request cluster fenced 40 um at the west end),,,,201% at (37.6 226.9),,311554.1,
+top-r11-fence100,npf,global route (inclusive fence 100 um),,,,354% at (92.3 53.6),,311554.1,
+top-r11-fence16,npf,global route (request cluster fenced 16 um),,,,195% at (13.7 226.9),,311554.1,
+top-r12,npf,GDS (repair reads constraints on extracted parasitics),7.8,0.0,12.7,,0,311554.1,
+top-r13,npf,GDS (clk outputs aimed at the block's mean clock arrival),3.3,0.0,13.6,,0,311554.1,
