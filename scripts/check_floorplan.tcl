@@ -166,11 +166,11 @@ proc clock_source {net} {
   return unknown
 }
 
-# Repairs may put buffers or pairs of inverters into a chain, so the trace goes through
+# Repairs may put buffers or pairs of inverters (clock inverters among them) into a chain, so the trace goes through
 # them to the next scan input or to the scan output port.
 proc repeater_output {iterm} {
   set inst [$iterm getInst]
-  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
     return NULL
   }
   foreach output [$inst getITerms] {
