@@ -52,11 +52,24 @@ listed() {
 
 mkdir -p build
 
-# function: testbench, mutants and coverage at the top, which holds the slice's RTL too
-step "signoff npf lock,design,bench,coverage,mutants" \
-  signoff run signoff/npf.toml --only lock,design,bench,coverage,mutants --out build/signoff/npf.ci
-step "signoff npf_slice lock,design" \
-  signoff run signoff/npf_slice.toml --only lock,design --out build/signoff/npf_slice.ci
+# function checks of both levels, run beside the layout steps and collected at the end
+# The slice is tested inside the top's testbench, with its own mutant draw and coverage.
+function_checks=(npf npf_slice)
+function_pids=()
+for level in "${function_checks[@]}"; do
+  signoff run signoff/$level.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/$level.ci \
+    > build/ci.function.$level.log 2>&1 &
+  function_pids+=($!)
+done
+
+collect() {
+  local pid=$1
+  local log=$2
+  wait "$pid"
+  local status=$?
+  cat "$log"
+  return $status
+}
 
 # the committed bump feed points follow the grid and the outline
 step "bump sources up to date" bash -c 'make -s bumps > /dev/null && git diff --exit-code signoff/npf_bumps.toml'
@@ -83,6 +96,12 @@ for level in npf_slice npf; do
 done
 step "flat timing" listed flat_timing make flat-timing
 step "power ratios and SRAM enables" make power-checks
+
+for index in "${!function_checks[@]}"; do
+  level=${function_checks[$index]}
+  step "signoff $level lock,design,bench,coverage,mutants" \
+    collect "${function_pids[$index]}" build/ci.function.$level.log
+done
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
