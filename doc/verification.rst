@@ -42,6 +42,12 @@ Inputs of the ``clk`` domain change on the falling edge of ``clk`` and register 
 ``reg_clk``. Outputs are sampled on the rising edges. Cycle k is the cycle that ends with rising edge k, and a
 transfer in cycle k is taken at that edge.
 
+Both resets start high and every run begins by asserting them together a quarter of a ``clk`` period after time 0,
+which is ahead of the first rising edge of ``clk`` (417 ps at 833 ps). The asynchronous clears therefore act before
+any flip-flop is clocked. Verilator sees no edge in a change at time 0, so a reset asserted there would act only at
+the first clock edge, and on a netlist started from random two-state values the assertions would judge random state.
+The resets are released 40 ns later, away from a ``clk`` edge.
+
 Reference model
 ~~~~~~~~~~~~~~~
 
@@ -71,8 +77,9 @@ Checks
      - Every line matches the model (ray, entry, data). Lines of one ray come in pop order, and there is no line for a
        dropped pop or after a reset. The line outputs are 0 whenever ``tu_line_valid`` is low.
    * - Delivery time
-     - Every pop that is not dropped is delivered within a bound (3,000 cycles, 2,000 in ``cases``, 1,000 in the second
-       half of ``backpressure``). At the end of each run every pop has been delivered.
+     - Every pop that is not dropped is delivered within a bound (3,000 cycles, 2,000 in ``cases``, 1,000 in the
+       directed cases of ``workload`` and in the second half of ``backpressure``). At the end of each run every pop has
+       been delivered.
    * - Pop to line
      - A pop is measured when its entry's node was pushed once in the run, its line was returned in the pop's cycle or
        earlier, no request for it is outstanding at the pop and none follows before delivery, and its bank (taken from
@@ -103,8 +110,9 @@ Checks
 Runs
 ----
 
-Each run is one set of plusargs. Together they take about 30 seconds in Verilator on the build machine while it is
-loaded by other jobs, most of it in ``cases``, ``regs``, ``workload`` and ``backpressure``. The ``clk`` domain
+Each run is one set of plusargs. Together they take about 26 seconds in Verilator on the build machine when it is
+lightly loaded and about 30 while it is loaded by other jobs, most of it in ``cases``, ``workload``, ``regs`` and
+``resets_min``. The ``clk`` domain
 simulates at about 1,000 cycles a second while rays are resident in every slice, and at 2,500 with one slice busy.
 A run prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` otherwise. A watchdog ends a run
 at about twice its normal length.
@@ -118,10 +126,11 @@ at about twice its normal length.
      - Covers
    * - ``+test=workload +seed=1``
      - All 384 rays resident, stacks 1 to 4 deep, a pop and a push in every cycle, node cache ready in every cycle and
-       returning after 8 to 40 cycles.
+       returning after 8 to 40 cycles. Then a ``rst_n`` clears the rays and the workload's directed cases follow.
      - At least 990 lines in 1,000 cycles over a 1,000-cycle window. Prints ``FIGURE lines_per_kcycle`` and
-       ``FIGURE pop_to_line_cycles``.
-     - Throughput, pop-to-line latency
+       ``FIGURE pop_to_line_cycles``. The directed cases check as listed below.
+     - Throughput, pop-to-line latency, R3, R10, the slice's pending table, demand queue, write buffer and slot
+       lists
    * - ``+test=idle +seed=2``
      - No rays, register traffic, bus noise, returns to slots that wait for nothing; then one push and pop, and idle
        again.
@@ -212,6 +221,42 @@ The directed cases run in this order:
      - No false register write (R13).
    * - First push after 150 idle cycles, and a pop and push of an empty ray in one cycle after idle
      - Delivered (R6).
+
+The slice's own sign-off runs the testbench with ``+test=workload`` alone, on the slices inside the top. Full load
+never misses a line, so the workload run ends with directed cases of its own, which reach the slice's pending table,
+demand queue, write buffer and slot lists. They run in this order, with 1,000 cycles as the delivery bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - No ray resident, SRAM watch armed: returns to one slot of every bank of every slice
+     - Dropped and counted, with no SRAM enable or clock edge (R10).
+   * - One ray resident with its line returned, the block otherwise idle for 100 cycles, then its pop
+     - Delivered after 6 edges.
+   * - Eight pops in slice 1 (rays 5, 6, 7, 9, 10, 14, 20 and 37) waiting for requested lines, which return in the
+       reverse order
+     - Each pop gets its own entry and line (R3).
+   * - Ray 26 of slice 2: a pop waits for its requested line and a push takes its place, whose line returns first
+     - The waiting pop gets its own line, and the new entry's pop right after that delivery finds its line (R3).
+   * - C = 4, D = 8: rays 11, 24, 27 and 32 of slice 3 pushed eight deep one entry at a time, the lines of depths 3 to
+       5 held back
+     - The held lines give way from the bottom up, and the pop of the top finds its line, to which the held line at
+       depth 6, the only one below the top, gave way.
+   * - Three returns into one bank's write buffer while four other rays of that bank are popped in successive cycles,
+       the third return finding the buffer full: slice 0 rays 5, 9 and 13, slice 3 rays 46, 50 and 54, slice 4 rays 42,
+       50 and 54, slice 1 rays 48, 52 and 56. The rays hold zero to three lines below the returning one, so that
+       every line record passes through both buffer entries.
+     - Every returned line is found by its pop once the buffer has written it out. Each of these rays is then pushed
+       four deep, every entry is requested and returned within 400 cycles and every pop finds its line.
+   * - Slice 5 with its ``SLICE_ENABLE`` bit cleared and the node cache stalled: six rays two deep, each popped, the
+       first in the cycle after a push of the same ray
+     - Delivered through demand requests once the node cache takes them, the first with the pushed entry from the
+       stack's write register.
+   * - C = 4, D = 4: every bank of slice 2 filled twice, four entries on each of its 64 rays with the lines held back,
+       then returned and popped
+     - In both fills every entry is requested within 1,000 cycles of its push and every pop gets its own line.
 
 Running the testbench
 ---------------------
@@ -322,3 +367,14 @@ specification does not say whether saturation applies to the field or to the who
 register write, and so the same-cycle rules of ``STATUS`` and ``DROPPED_RETURNS``, cannot be seen at the ports: the
 checks accept any cycle of the transfer. The count of ``DROPPED_RETURNS`` is not driven to its saturation at 0xFFFF,
 which would take 65,535 cycles.
+
+Some faults of the RTL change nothing that the specification fixes at the ports, so no test can show them. An enable
+of the slice clock gate, of a ray's record gate or of the delivery stage's gates that is wider than needed costs only
+power, since the gated registers then load the values they hold. A lane's prefetch offer that is granted a cycle late,
+or dropped when it is not granted at once and read again later, and a lane round-robin pointer that a reset leaves
+alone change only the timing and order of requests. The choice of a free line slot changes only the tag. A takeover test that also counts a held line at the
+candidate's own depth changes nothing, because a held line's depth is never a candidate. A reset lost
+on the register front end's acknowledge sample is repeated by its synchronous clear while the ``clk`` domain is seen
+in reset, before the sample is used. The write buffer never holds waiting lines of two banks at once, because one
+bank is read in a cycle and every other bank writes its line at once, so which of two entries a full buffer writes out
+by force cannot be seen.

@@ -8,9 +8,7 @@ module npf_tb;
   real reg_period_ns = 5.0;
   logic clk = 0;
   logic reg_clk = 0;
-  // The resets start high, so that power_up's first assertion is an edge: a two-state
-  // start gives the asynchronous resets no edge otherwise, and registers and assertions
-  // would run from their random start until the first clock.
+  // the resets start high, so that power_up's assertion is an edge
   logic rst_n = 1;
   logic reg_rst_n = 1;
 
@@ -178,7 +176,8 @@ module npf_tb;
     case (name)
       "cases": limit = 30000;
       "regs", "resets_min": limit = 24000;
-      "workload", "backpressure", "errors": limit = 10000;
+      "workload": limit = 16000;
+      "backpressure", "errors": limit = 10000;
       default: limit = 8000;
     endcase
     #(real'(limit) * clk_period_ns * 1ns);

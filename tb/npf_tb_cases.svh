@@ -560,26 +560,27 @@
     return (index % 6) * 64 + index / 6;
   endfunction
 
-  task automatic case_bank_fill();
+  // the rays in the given order, four entries each, until every line is requested
+  task automatic fill_banks(int rays [$]);
     longint pops_before;
     longint at;
     int next;
     set_register(ADDR_CREDIT_LIMIT, 4);
     set_register(ADDR_SCAN_DISTANCE, 4);
-    for (int ray = 0; ray < RAYS; ray++) begin
-      while (model.depth[ray] > 0) begin
-        pop_now(ray);
-        wait_delivered(ray);
+    foreach (rays[i]) begin
+      while (model.depth[rays[i]] > 0) begin
+        pop_now(rays[i]);
+        wait_delivered(rays[i]);
       end
     end
     wait_quiet(20);
 
     // four entries a ray, one push a cycle, every line held back
     for (int depth = 0; depth < 4; depth++) begin
-      for (int index = 0; index < RAYS; index++) begin
+      foreach (rays[index]) begin
         int ray;
         logic [63:0] entry;
-        ray = fill_ray_at(index);
+        ray = rays[index];
         entry = new_entry();
         u_nc.hold(entry[63:16]);
         fill_entry[ray][depth] = entry;
@@ -598,10 +599,10 @@
 
     // each ray has all four credits free from its pushes on
     for (int depth = 0; depth < 4; depth++) begin
-      for (int index = 0; index < RAYS; index++) begin
+      foreach (rays[index]) begin
         int ray;
         logic [47:0] address;
-        ray = fill_ray_at(index);
+        ray = rays[index];
         address = fill_entry[ray][depth][63:16];
         while (!addr_requests.exists(address) && cycle < fill_pushed[ray][depth] + 1000) begin
           @(negedge clk);
@@ -616,8 +617,8 @@
     // top entries return first, one a cycle
     at = cycle + 2;
     for (int depth = 3; depth >= 0; depth--) begin
-      for (int index = 0; index < RAYS; index++) begin
-        u_nc.release_at(fill_entry[fill_ray_at(index)][depth][63:16], at);
+      foreach (rays[index]) begin
+        u_nc.release_at(fill_entry[rays[index]][depth][63:16], at);
         at++;
       end
     end
@@ -626,26 +627,346 @@
     // every ray pops its four entries, each once its line has returned
     pops_before = model.pops_taken;
     next = 0;
-    while (model.pops_taken - pops_before < RAYS * 4 && cycle < at + 2000) begin
+    while (model.pops_taken - pops_before < rays.size() * 4 && cycle < at + 2000) begin
       @(negedge clk);
       tu_pop_valid = 0;
-      for (int i = 0; i < RAYS; i++) begin
+      for (int i = 0; i < rays.size(); i++) begin
         int ray;
-        ray = fill_ray_at((next + i) % RAYS);
+        ray = rays[(next + i) % rays.size()];
         if (model.depth[ray] > 0 && !model.waiting[ray] && addr_returned.exists(model.top(ray)[63:16])) begin
           tu_pop_valid = 1;
           tu_pop_ray = 9'(ray);
-          next = (next + i + 1) % RAYS;
+          next = (next + i + 1) % rays.size();
           break;
         end
       end
     end
     @(negedge clk);
     tu_pop_valid = 0;
-    if (model.pops_taken - pops_before < RAYS * 4) begin
-      fail($sformatf("bank fill: %0d of %0d pops taken", model.pops_taken - pops_before, RAYS * 4));
+    if (model.pops_taken - pops_before < rays.size() * 4) begin
+      fail($sformatf("bank fill: %0d of %0d pops taken", model.pops_taken - pops_before, rays.size() * 4));
     end
     wait_all_delivered();
+  endtask
+
+  task automatic case_bank_fill();
+    int rays [$];
+    for (int index = 0; index < RAYS; index++) begin
+      rays.push_back(fill_ray_at(index));
+    end
+    fill_banks(rays);
+  endtask
+
+  // pops round robin over the rays until every stack is empty
+  task automatic drain_rays(int rays [$]);
+    int waited;
+    int next;
+    waited = 0;
+    next = 0;
+    while (waited < 2000) begin
+      bit left;
+      left = 0;
+      foreach (rays[i]) begin
+        if (model.depth[rays[i]] > 0) begin
+          left = 1;
+        end
+      end
+      if (!left) begin
+        break;
+      end
+      @(negedge clk);
+      waited++;
+      tu_pop_valid = 0;
+      for (int i = 0; i < rays.size(); i++) begin
+        int ray;
+        ray = rays[(next + i) % rays.size()];
+        if (tu_pop_ready && model.depth[ray] > 0 && !model.waiting[ray]) begin
+          tu_pop_valid = 1;
+          tu_pop_ray = 9'(ray);
+          next = (next + i + 1) % rays.size();
+          break;
+        end
+      end
+    end
+    @(negedge clk);
+    tu_pop_valid = 0;
+    wait_all_delivered();
+  endtask
+
+  // no ray resident: returns to idle slots of every bank touch no SRAM
+  task automatic case_idle_returns();
+    wait_quiet(20);
+    sram_allowed_slices = 0;
+    sram_watch_armed = 1;
+    for (int i = 0; i < 24; i++) begin
+      u_nc.inject({3'(i % 6), 2'(i / 6), 6'(random64())}, {8{random64()}});
+      wait_cycles(random_range(2, 8));
+    end
+    wait_cycles(40);
+    sram_watch_armed = 0;
+    sram_allowed_slices = 6'h3F;
+  endtask
+
+  // one resident ray with its line, the block idle for 100 cycles
+  task automatic case_quiet_hit();
+    int ray;
+    logic [63:0] entries [$];
+    wait_quiet(20);
+    ray = case_ray(random_range(0, 5));
+    fill_ray(ray, 1, entries);
+    wait_returned(entries[0][63:16], 400);
+    wait_cycles(100);
+    expect_hit[ray] = 1;
+    pop_now(ray);
+    wait_delivered(ray);
+  endtask
+
+  // eight pending pops in one slice, the lines returned in reverse order
+  task automatic case_pending_reverse(int slice);
+    int members [8] = '{5, 6, 7, 9, 10, 14, 20, 37};
+    logic [63:0] entries [8];
+    wait_quiet(20);
+    foreach (members[i]) begin
+      entries[i] = new_entry();
+      u_nc.hold(entries[i][63:16]);
+      push_now(slice * 64 + members[i], entries[i]);
+    end
+    foreach (entries[i]) begin
+      wait_requested(entries[i][63:16], 400);
+    end
+    wait_cycles(10);
+    foreach (members[i]) begin
+      pop_now(slice * 64 + members[i]);
+    end
+    wait_cycles(20);
+    foreach (entries[i]) begin
+      u_nc.release_at(entries[7 - i][63:16], cycle + 2 + 4 * i);
+    end
+    wait_all_delivered();
+  endtask
+
+  // a pop waits for its line and a push takes its place; the new entry is prefetched meanwhile
+  task automatic case_push_in_place(int slice);
+    int ray;
+    logic [63:0] low;
+    logic [63:0] popped;
+    logic [63:0] pushed;
+    ray = slice * 64 + 26;
+    wait_quiet(20);
+    u_nc.delay_min = 4;
+    low = new_entry();
+    push_now(ray, low);
+    wait_returned(low[63:16], 400);
+    popped = new_entry();
+    u_nc.hold(popped[63:16]);
+    push_now(ray, popped);
+    wait_requested(popped[63:16], 400);
+    wait_cycles(5);
+    pop_now(ray);
+    pushed = new_entry();
+    push_now(ray, pushed);
+    wait_returned(pushed[63:16], 400);
+    wait_cycles(20);
+    u_nc.release_at(popped[63:16], cycle + 2);
+    wait_delivered(ray);
+    for (int i = 0; i < 2; i++) begin
+      expect_hit[ray] = 1;
+      pop_now(ray);
+      wait_delivered(ray);
+    end
+    u_nc.delay_min = 1;
+  endtask
+
+  // C = 4, D = 8, lines of depths 3 to 5 held back: at the last push the held line at depth 6
+  // is the only one below the top, and it must give way to the top's line
+  task automatic case_takeover_deep(int slice);
+    int members [4] = '{27, 24, 11, 32};
+    logic [63:0] entries [4][8];
+    int rays [$];
+    set_register(ADDR_CREDIT_LIMIT, 4);
+    set_register(ADDR_SCAN_DISTANCE, 8);
+    wait_quiet(20);
+    foreach (members[k]) begin
+      rays.push_back(slice * 64 + members[k]);
+    end
+    for (int depth = 0; depth < 8; depth++) begin
+      foreach (rays[k]) begin
+        entries[k][depth] = new_entry();
+        if (depth >= 3 && depth <= 5) begin
+          u_nc.hold(entries[k][depth][63:16]);
+        end
+        push_now(rays[k], entries[k][depth]);
+      end
+      foreach (rays[k]) begin
+        if (depth >= 3 && depth <= 5) begin
+          wait_requested(entries[k][depth][63:16], 400);
+        end else begin
+          wait_returned(entries[k][depth][63:16], 400);
+        end
+      end
+      wait_cycles(10);
+    end
+    foreach (rays[k]) begin
+      expect_hit[rays[k]] = 1;
+      pop_now(rays[k]);
+    end
+    wait_all_delivered();
+    foreach (rays[k]) begin
+      for (int depth = 3; depth <= 5; depth++) begin
+        u_nc.release_at(entries[k][depth][63:16], cycle + 2 + 3 * k + depth);
+      end
+    end
+    drain_rays(rays);
+    set_register(ADDR_SCAN_DISTANCE, 4);
+  endtask
+
+  // Three returns wait in one bank's write buffer while four pops read the bank in successive
+  // cycles. Target k holds (lower + k) % 4 lines below the returning one, so that each variant
+  // puts other line records through the buffer.
+  task automatic case_write_buffer(int slice, int first, int second, int third, int lower);
+    int bank;
+    int targets [3];
+    int readers [$];
+    logic [63:0] held [3];
+    logic [63:0] entries [$];
+    logic [63:0] returned [$];
+    longint at;
+    bank = first % 4;
+    targets = '{slice * 64 + first, slice * 64 + second, slice * 64 + third};
+    wait_quiet(20);
+
+    // readers of the bank, one held line each
+    for (int index = 0; readers.size() < 4; index++) begin
+      int ray;
+      ray = slice * 64 + index * 4 + bank;
+      if (ray != targets[0] && ray != targets[1] && ray != targets[2]) begin
+        readers.push_back(ray);
+      end
+    end
+    foreach (readers[k]) begin
+      fill_ray(readers[k], 1, entries);
+      returned.push_back(entries[0]);
+    end
+
+    // targets, their lower lines held and the top's line kept back
+    foreach (targets[k]) begin
+      if ((lower + k) % 4 > 0) begin
+        fill_ray(targets[k], (lower + k) % 4, entries);
+        foreach (entries[i]) begin
+          returned.push_back(entries[i]);
+        end
+      end
+    end
+    foreach (returned[i]) begin
+      wait_returned(returned[i][63:16], 400);
+    end
+    foreach (targets[k]) begin
+      held[k] = new_entry();
+      u_nc.hold(held[k][63:16]);
+      push_now(targets[k], held[k]);
+    end
+    foreach (targets[k]) begin
+      wait_requested(held[k][63:16], 400);
+    end
+    wait_cycles(20);
+
+    at = cycle + 10;
+    foreach (readers[k]) begin
+      script_pop(at + k, readers[k]);
+    end
+    foreach (targets[k]) begin
+      u_nc.release_at(held[k][63:16], at + k);
+    end
+    run_script();
+    wait_all_delivered();
+    wait_cycles(20);
+    foreach (targets[k]) begin
+      expect_hit[targets[k]] = 1;
+      pop_now(targets[k]);
+      wait_delivered(targets[k]);
+    end
+
+    // each target four deep, every pop finding its line
+    returned.delete();
+    foreach (targets[k]) begin
+      fill_ray(targets[k], 4 - model.depth[targets[k]], entries);
+      foreach (entries[i]) begin
+        returned.push_back(entries[i]);
+      end
+    end
+    foreach (returned[i]) begin
+      wait_returned(returned[i][63:16], 400);
+      if (!addr_returned.exists(returned[i][63:16])) begin
+        fail($sformatf("entry %h of a stack four deep with C = 4 and D = 4 not requested and returned within 400 cycles",
+                       returned[i]));
+      end
+    end
+    wait_cycles(20);
+    foreach (targets[k]) begin
+      while (model.depth[targets[k]] > 0) begin
+        expect_hit[targets[k]] = 1;
+        pop_now(targets[k]);
+        wait_delivered(targets[k]);
+      end
+    end
+  endtask
+
+  // prefetch off and the node cache stalled, so that the pops wait as demands; the first pop
+  // follows its push in the next cycle and takes the entry from the stack's write register
+  task automatic case_demand_stalled(int slice);
+    int rays [$];
+    logic [63:0] entries [$];
+    set_register(ADDR_SLICE_ENABLE, 32'h3F & ~(32'(1) << slice));
+    wait_quiet(20);
+    for (int i = 0; i < 6; i++) begin
+      rays.push_back(slice * 64 + 3 * i + 1);
+      fill_ray(rays[i], 2, entries);
+    end
+    u_nc.ready_percent = 0;
+    script_push(cycle + 2, rays[0], new_entry());
+    script_pop(cycle + 3, rays[0]);
+    run_script();
+    for (int i = 1; i < 6; i++) begin
+      pop_now(rays[i]);
+    end
+    wait_cycles(60);
+    u_nc.ready_percent = 100;
+    wait_all_delivered();
+    drain_rays(rays);
+    set_register(ADDR_SLICE_ENABLE, 32'h3F);
+  endtask
+
+  // every bank of one slice filled twice, so that a slot lost in the first fill shows in the second
+  task automatic case_slice_fill(int slice);
+    int rays [$];
+    for (int ray = 0; ray < 64; ray++) begin
+      rays.push_back(slice * 64 + ray);
+    end
+    fill_banks(rays);
+    fill_banks(rays);
+  endtask
+
+  // the slice's sign-off runs the workload alone, so the workload ends with these cases
+  task automatic run_workload_cases();
+    pop_age_limit = 1000;
+
+    // clear the full load's rays
+    wait_quiet(20);
+    off_edge();
+    pulse_rst(20.0);
+    wait_ready();
+
+    case_idle_returns();
+    case_quiet_hit();
+    case_pending_reverse(1);
+    case_push_in_place(2);
+    case_takeover_deep(3);
+    case_write_buffer(0, 5, 9, 13, 1);
+    case_write_buffer(3, 46, 50, 54, 2);
+    case_write_buffer(4, 42, 50, 54, 3);
+    case_write_buffer(1, 48, 52, 56, 0);
+    case_demand_stalled(5);
+    case_slice_fill(2);
   endtask
 
   task automatic run_cases();

@@ -21,7 +21,9 @@
     @(negedge clk);
   endtask
 
+  // the resets fall ahead of the first rising edge of clk but after time 0, where Verilator sees no edge
   task automatic power_up();
+    wait_ns(clk_period_ns / 4.0);
     rst_n = 0;
     reg_rst_n = 0;
     wait_ns(40.0);
@@ -276,6 +278,7 @@
     if (kilo < 990) begin
       fail($sformatf("full load delivers %0d lines in 1000 cycles, expected at least 990", kilo));
     end
+    run_workload_cases();
   endtask
 
   function automatic bit push_pending_fill();
