@@ -62,6 +62,13 @@ The shared parts are arranged by clock and interface.
 A mode file finds its shared parts in its own folder. Where a flow reads a copy of the mode file from elsewhere, the
 environment variable ``CONSTRAINTS_DIR`` must name ``constraints/``.
 
+The layout flow of each level reads a fourth file, ``npf_layout.sdc`` or ``npf_slice_layout.sdc``. It is the func mode
+with ``scan_en`` left free, so that the scan enable gets a buffer tree and the shift paths get hold repair, while the
+sign-off modes hold the port again. At the top it also adds 65 ps to the output delay of the ``clk`` outputs. The
+top's own registers are clocked after the slices' registers, so the mean clock arrival over every register of the
+block, which flat timing takes, lies 64.5 ps before the top's own mean (top-r12), and the layout closes the outputs
+against the earlier reference.
+
 Margins
 -------
 

@@ -54,10 +54,10 @@ exact one, the one nearer 62% is taken.
      - 9,154.5, measured in slice-r05
      - 252.720 x 145.260
      - 61.48% placed (slice-r06); 63.5% final (slice-r10)
-   * - slice-r11 to slice-r13
+   * - slice-r11 to slice-r15
      - 9,724.6, final area of slice-r10
      - 255.312 x 147.420
-     - 61.7% final (slice-r13, 23,223 um2 with macros)
+     - 61.7% final (slice-r13, 23,223 um2 with macros); 62.36% final (slice-r15)
 
 This outline is frozen with the RTL: slice 255.312 x 147.420 um (core 37,638 um2), block
 789.264 x 394.740 um (311,554 um2), ratio 1.999.
@@ -146,7 +146,8 @@ VSS pairs every 2.7 um) cross the macros' M4 supply stripes, which a macro grid 
 with M4 to M5 vias, and M6 straps (0.288 um, pairs every 5.4 um) are the slice's supply
 pins for the top. The slice's share of the drop is 0.6% at full load. With the M5 pairs
 every 5.4 um the drop was 0.639% (slice-r13), most of it along the 0.018 um row rails
-between the straps; every 2.7 um it is 0.252% (slice-r14), and setup still meets.
+between the straps; every 2.7 um it is 0.252% on VDD and 0.221% on VSS (sign-off's whole run on slice-r15), and setup
+still meets.
 
 Scan
 ~~~~
