@@ -6,6 +6,7 @@ module npf_slice_issue
   input  logic                               clk,
   input  logic                               scan_en,
   input  logic                               reset,
+  input  logic                               rst_n,
   input  logic                               rst_sync_n,
   input  logic                               cfg_enable,
   input  logic                               cfg_changed,
@@ -327,12 +328,12 @@ module npf_slice_issue
 
   assign busy = choice_valid || selected_valid || req_valid;
 
-  assert property (@(posedge clk) disable iff (reset) demand_count <= 2'd2);
-  assert property (@(posedge clk) disable iff (reset) prefetch_count <= 3'd4);
-  assert property (@(posedge clk) disable iff (reset) $onehot0(granted));
-  assert property (@(posedge clk) disable iff (reset) $onehot0(issue_hit));
-  assert property (@(posedge clk) disable iff (reset) $onehot0(alloc_take));
-  assert property (@(posedge clk) disable iff (reset) !selected_valid || selected_here == RAYS'(1) << selected_ray);
-  assert property (@(posedge clk) disable iff (reset) (issue_hit & ~issue_probe) == '0);
+  assert property (@(posedge clk) disable iff (reset || !rst_n) demand_count <= 2'd2);
+  assert property (@(posedge clk) disable iff (reset || !rst_n) prefetch_count <= 3'd4);
+  assert property (@(posedge clk) disable iff (reset || !rst_n) $onehot0(granted));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) $onehot0(issue_hit));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) $onehot0(alloc_take));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) !selected_valid || selected_here == RAYS'(1) << selected_ray);
+  assert property (@(posedge clk) disable iff (reset || !rst_n) (issue_hit & ~issue_probe) == '0);
 
 endmodule

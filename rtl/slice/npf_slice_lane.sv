@@ -7,6 +7,7 @@ module npf_slice_lane
   input  logic                               clk,
   input  logic                               scan_en,
   input  logic                               reset,
+  input  logic                               rst_n,
   input  logic                               cfg_enable,
   input  logic                               cfg_changed,
 
@@ -236,7 +237,7 @@ module npf_slice_lane
 
   assign busy = pick_valid || offer_valid;
 
-  assert property (@(posedge clk) disable iff (reset) !(granted && !offer));
-  assert property (@(posedge clk) disable iff (reset) !(pick_valid || offer_valid) || lane_active);
+  assert property (@(posedge clk) disable iff (reset || !rst_n) !(granted && !offer));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) !(pick_valid || offer_valid) || lane_active);
 
 endmodule

@@ -5,6 +5,7 @@ module npf_slice_lines
   input  logic                          slice_clk,
   input  logic                          scan_en,
   input  logic                          reset,
+  input  logic                          rst_n,
 
   input  logic                          rsp_valid,
   input  logic [7:0]                    rsp_tag,
@@ -265,17 +266,17 @@ module npf_slice_lines
   assign busy = rir_valid || (|buffer_valid);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    assert property (@(posedge slice_clk) disable iff (reset) !(read_go[b] && write_go[b]));
-    assert property (@(posedge slice_clk) disable iff (reset) !read_go[b] || read_here[b]);
-    assert property (@(posedge slice_clk) disable iff (reset) !write_go[b] || bank_enable[b]);
-    assert property (@(posedge clk) disable iff (reset) !(rir_valid && rir_match[b]) || bank_expecting[b]);
+    assert property (@(posedge slice_clk) disable iff (reset || !rst_n) !(read_go[b] && write_go[b]));
+    assert property (@(posedge slice_clk) disable iff (reset || !rst_n) !read_go[b] || read_here[b]);
+    assert property (@(posedge slice_clk) disable iff (reset || !rst_n) !write_go[b] || bank_enable[b]);
+    assert property (@(posedge clk) disable iff (reset || !rst_n) !(rir_valid && rir_match[b]) || bank_expecting[b]);
   end
-  assert property (@(posedge slice_clk) disable iff (reset) !(enter && keep[target]));
-  assert property (@(posedge slice_clk) disable iff (reset) (buffer_taken & ~buffer_deliverable) == '0);
-  assert property (@(posedge slice_clk) disable iff (reset) (buffer_taken & buffer_written) == '0);
-  assert property (@(posedge slice_clk) disable iff (reset) !rir_taken || enter);
-  assert property (@(posedge slice_clk) disable iff (reset) $onehot0(delivering_next));
-  assert property (@(posedge slice_clk) disable iff (reset) (delivering & ~buffer_valid) == '0);
-  assert property (@(posedge slice_clk) disable iff (reset) !(buffer_valid[0] && buffer_valid[1] && buffer_bank[0] == buffer_bank[1] && buffer_slot[0] == buffer_slot[1]));
+  assert property (@(posedge slice_clk) disable iff (reset || !rst_n) !(enter && keep[target]));
+  assert property (@(posedge slice_clk) disable iff (reset || !rst_n) (buffer_taken & ~buffer_deliverable) == '0);
+  assert property (@(posedge slice_clk) disable iff (reset || !rst_n) (buffer_taken & buffer_written) == '0);
+  assert property (@(posedge slice_clk) disable iff (reset || !rst_n) !rir_taken || enter);
+  assert property (@(posedge slice_clk) disable iff (reset || !rst_n) $onehot0(delivering_next));
+  assert property (@(posedge slice_clk) disable iff (reset || !rst_n) (delivering & ~buffer_valid) == '0);
+  assert property (@(posedge slice_clk) disable iff (reset || !rst_n) !(buffer_valid[0] && buffer_valid[1] && buffer_bank[0] == buffer_bank[1] && buffer_slot[0] == buffer_slot[1]));
 
 endmodule

@@ -3,6 +3,7 @@ module npf_slice_lookup
 (
   input  logic                               clk,
   input  logic                               reset,
+  input  logic                               rst_n,
 
   input  logic                               pop_valid,
   input  logic [5:0]                         pop_ray,
@@ -199,11 +200,11 @@ module npf_slice_lookup
   assign deliver_ray = pop_valid ? pop_ray : ready_ray;
   assign pend_credit = (pop_valid && !pend_alloc) || replay_deliver;
 
-  assert property (@(posedge clk) disable iff (reset) !(pop_valid && replay_valid));
-  assert property (@(posedge clk) disable iff (reset) !pop_valid || pop_select == RAYS'(1) << pop_ray);
-  assert property (@(posedge clk) disable iff (reset) !push_valid || push_select == RAYS'(1) << push_ray);
-  assert property (@(posedge clk) disable iff (reset) !(pop_commit && is_arrived && !pop_forward && !bank_forced[pop_bank]));
-  assert property (@(posedge clk) disable iff (reset) $onehot0(forward_select));
-  assert property (@(posedge clk) disable iff (reset) forward == (|forward_select));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) !(pop_valid && replay_valid));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) !pop_valid || pop_select == RAYS'(1) << pop_ray);
+  assert property (@(posedge clk) disable iff (reset || !rst_n) !push_valid || push_select == RAYS'(1) << push_ray);
+  assert property (@(posedge clk) disable iff (reset || !rst_n) !(pop_commit && is_arrived && !pop_forward && !bank_forced[pop_bank]));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) $onehot0(forward_select));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) forward == (|forward_select));
 
 endmodule

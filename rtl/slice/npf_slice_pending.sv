@@ -4,6 +4,7 @@ module npf_slice_pending
   input  logic                          clk,
   input  logic                          scan_en,
   input  logic                          reset,
+  input  logic                          rst_n,
 
   input  logic                          alloc_probe,
   input  logic                          alloc,
@@ -190,20 +191,20 @@ module npf_slice_pending
 
   assign busy = |used;
 
-  assert property (@(posedge clk) disable iff (reset) !(alloc && !space));
-  assert property (@(posedge clk) disable iff (reset) replay_next == (|ready_next));
-  assert property (@(posedge clk) disable iff (reset) !alloc || alloc_probe);
-  assert property (@(posedge clk) disable iff (reset) !(replay_deliver && !(|ready)));
-  assert property (@(posedge clk) disable iff (reset) !demand_issue || state[demand_index] == PEND_DEMAND);
+  assert property (@(posedge clk) disable iff (reset || !rst_n) !(alloc && !space));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) replay_next == (|ready_next));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) !alloc || alloc_probe);
+  assert property (@(posedge clk) disable iff (reset || !rst_n) !(replay_deliver && !(|ready)));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) !demand_issue || state[demand_index] == PEND_DEMAND);
 
   for (genvar i = 0; i < PENDING; i++) begin : g_probe
-    assert property (@(posedge clk) disable iff (reset) state_next[i] == state[i] || g_entry[i].probe_here);
+    assert property (@(posedge clk) disable iff (reset || !rst_n) state_next[i] == state[i] || g_entry[i].probe_here);
   end
 
   // one pending pop a ray
   for (genvar i = 0; i < PENDING; i++) begin : g_unique
     for (genvar j = i + 1; j < PENDING; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (reset) !(used[i] && used[j] && entry_ray[i] == entry_ray[j]));
+      assert property (@(posedge clk) disable iff (reset || !rst_n) !(used[i] && used[j] && entry_ray[i] == entry_ray[j]));
     end
   end
 

@@ -4,6 +4,7 @@ module npf_slice_rays
   input  logic                               clk,
   input  logic                               scan_en,
   input  logic                               reset,
+  input  logic                               rst_n,
 
   input  logic                               cfg_enable,
   input  logic [2:0]                         cfg_credit_limit,
@@ -169,7 +170,7 @@ module npf_slice_rays
     // full buffer writes out by force is not delivered from.
     for (genvar e = 0; e < 2; e++) begin : g_buffer
       assign top_buffer_here[e] = top_state_here == REC_ARRIVED && buffer_deliverable[e] && buffer_ray[e] == 6'(r) && top_pick == buffer_record[e];
-      assert property (@(posedge clk) disable iff (reset) top_buffer_here[e] == (top_state_here == REC_ARRIVED && buffer_deliverable[e] && buffer_bank[e] == 2'(r % BANKS) && buffer_slot[e] == top_slot_here));
+      assert property (@(posedge clk) disable iff (reset || !rst_n) top_buffer_here[e] == (top_state_here == REC_ARRIVED && buffer_deliverable[e] && buffer_bank[e] == 2'(r % BANKS) && buffer_slot[e] == top_slot_here));
     end
     assign top_held = top_state_here == REC_HELD;
 
@@ -366,19 +367,19 @@ module npf_slice_rays
 
     // live records stay below the top, one popped record at most
     for (genvar j = 0; j < RECORDS; j++) begin : g_record
-      assert property (@(posedge clk) disable iff (reset) state_q[j] == REC_FREE || popped_q[j] || 4'(index_q[j]) < depth_q);
+      assert property (@(posedge clk) disable iff (reset || !rst_n) state_q[j] == REC_FREE || popped_q[j] || 4'(index_q[j]) < depth_q);
     end
-    assert property (@(posedge clk) disable iff (reset) $countones(popped_q & {state_q[3] != REC_FREE, state_q[2] != REC_FREE, state_q[1] != REC_FREE, state_q[0] != REC_FREE}) <= 1);
-    assert property (@(posedge clk) disable iff (reset) depth_q <= 4'd8);
-    assert property (@(posedge clk) disable iff (reset) !(clear_here && pop_here));
-    assert property (@(posedge clk) disable iff (reset) $onehot0(top));
-    assert property (@(posedge clk) disable iff (reset) pop_here == (pop_commit && pop_select[r]));
-    assert property (@(posedge clk) disable iff (reset) push_here == (push_commit && push_select[r]));
-    assert property (@(posedge clk) disable iff (reset) !pop_here || (pop_free_here == pop_free && pop_mark_here == pop_mark && (!(pop_free || pop_mark) || top_pick == pop_record)));
-    assert property (@(posedge clk) disable iff (reset) $onehot0(deepest));
-    assert property (@(posedge clk) disable iff (reset) held_any == (|deepest));
-    assert property (@(posedge clk) disable iff (reset) !changed[r] || ray_enable);
-    assert property (@(posedge clk) disable iff (reset) !(demand_hit[r] && prefetch_hit[r]));
+    assert property (@(posedge clk) disable iff (reset || !rst_n) $countones(popped_q & {state_q[3] != REC_FREE, state_q[2] != REC_FREE, state_q[1] != REC_FREE, state_q[0] != REC_FREE}) <= 1);
+    assert property (@(posedge clk) disable iff (reset || !rst_n) depth_q <= 4'd8);
+    assert property (@(posedge clk) disable iff (reset || !rst_n) !(clear_here && pop_here));
+    assert property (@(posedge clk) disable iff (reset || !rst_n) $onehot0(top));
+    assert property (@(posedge clk) disable iff (reset || !rst_n) pop_here == (pop_commit && pop_select[r]));
+    assert property (@(posedge clk) disable iff (reset || !rst_n) push_here == (push_commit && push_select[r]));
+    assert property (@(posedge clk) disable iff (reset || !rst_n) !pop_here || (pop_free_here == pop_free && pop_mark_here == pop_mark && (!(pop_free || pop_mark) || top_pick == pop_record)));
+    assert property (@(posedge clk) disable iff (reset || !rst_n) $onehot0(deepest));
+    assert property (@(posedge clk) disable iff (reset || !rst_n) held_any == (|deepest));
+    assert property (@(posedge clk) disable iff (reset || !rst_n) !changed[r] || ray_enable);
+    assert property (@(posedge clk) disable iff (reset || !rst_n) !(demand_hit[r] && prefetch_hit[r]));
   end
 
   // owner of the slot in the return input register, found per bank for the bank's write enable
@@ -405,6 +406,6 @@ module npf_slice_rays
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) $onehot0(rir_hits));
+  assert property (@(posedge clk) disable iff (reset || !rst_n) $onehot0(rir_hits));
 
 endmodule

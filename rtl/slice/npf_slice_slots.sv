@@ -4,6 +4,7 @@ module npf_slice_slots
   input  logic                          clk,
   input  logic                          scan_en,
   input  logic                          reset,
+  input  logic                          rst_n,
 
   input  logic [BANKS-1:0]              alloc_take,
   input  logic [BANKS-1:0]              alloc_probe,
@@ -98,9 +99,9 @@ module npf_slice_slots
     assign slot_free[b] = free_q;
     assign refresh[b] = refresh_q;
 
-    assert property (@(posedge clk) disable iff (reset) !alloc_here || (first_valid_q && free_q[first_slot_q]));
-    assert property (@(posedge clk) disable iff (reset) !return_here || !free_q[return_slot]);
-    assert property (@(posedge clk) disable iff (reset) !alloc_here || alloc_probe[b]);
+    assert property (@(posedge clk) disable iff (reset || !rst_n) !alloc_here || (first_valid_q && free_q[first_slot_q]));
+    assert property (@(posedge clk) disable iff (reset || !rst_n) !return_here || !free_q[return_slot]);
+    assert property (@(posedge clk) disable iff (reset || !rst_n) !alloc_here || alloc_probe[b]);
   end
 
   assign busy = returning || (|refresh);

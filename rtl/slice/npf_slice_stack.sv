@@ -4,6 +4,7 @@ module npf_slice_stack #(
   input  logic                   clk,
   input  logic                   scan_en,
   input  logic                   reset,
+  input  logic                   rst_n,
 
   input  logic [3:0]             pop_target,
   input  logic                   pop_read,
@@ -144,9 +145,9 @@ module npf_slice_stack #(
 
   // one reader a macro, and never a row read and written in one cycle
   for (genvar m = 0; m < 4; m++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset) !(pop_here[m] && lane_here[m]));
-    assert property (@(posedge clk) disable iff (reset) !(lane_here[m] && lane_clash[m]));
-    assert property (@(posedge clk) disable iff (reset) !(read_enable[m] && write_enable[m] && read_row[m] == write_row));
+    assert property (@(posedge clk) disable iff (reset || !rst_n) !(pop_here[m] && lane_here[m]));
+    assert property (@(posedge clk) disable iff (reset || !rst_n) !(lane_here[m] && lane_clash[m]));
+    assert property (@(posedge clk) disable iff (reset || !rst_n) !(read_enable[m] && write_enable[m] && read_row[m] == write_row));
   end
 
 endmodule
