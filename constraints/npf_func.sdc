@@ -40,7 +40,7 @@ set_max_delay -ignore_clock_latency [expr {$north_budget + 833}] -from [get_port
 # no hold check on a reset that has no fixed phase to either clock
 set_false_path -hold -from [get_ports rst_n]
 if {![info exists test_ports_free]} {
-  # reg_rst_n alike
+  # no hold check on reg_rst_n either, for the same reason
   set_false_path -hold -from [get_ports reg_rst_n]
 }
 # The layout keeps the removal check of reg_rst_n at its synchronizer, which shift mode
