@@ -707,4 +707,14 @@ module npf_slice
 
   assert property (@(posedge clk) disable iff (reset || !rst_n) !(pop_valid && replay_valid));
 
+  // The slice clock must stop once the slice has held no stack entry or pending pop and has seen
+  // no transfer for eight cycles, which is what the idle power figure rests on.
+  let slice_events = reset || occupied || (|outstanding) || wake || push_valid || pop_valid || replay_valid || rsp_valid
+                     || demand_credit || prefetch_credit;
+
+  slice_clock_stops : assert property (@(posedge clk) disable iff (!rst_n)
+    !slice_active || slice_events || $past(slice_events, 1) || $past(slice_events, 2) || $past(slice_events, 3)
+    || $past(slice_events, 4) || $past(slice_events, 5) || $past(slice_events, 6) || $past(slice_events, 7)
+    || $past(slice_events, 8));
+
 endmodule

@@ -564,4 +564,12 @@ module npf (
   // the top's own chains are stitched after the floorplan
   assign scan_out[55:48] = 8'd0;
 
+  // The delivery stage's gates must open only for a line in the stage or for a pop or replay
+  // token that the east ingress held four cycles before, so that idle and partial load do not
+  // clock its 600 flip-flops.
+  let line_coming = pop_valid || (replay_select != 6'd0);
+
+  delivery_clock_stops : assert property (@(posedge clk) disable iff (!rst_middle_n)
+    !u_delivery.merge_open || u_delivery.merge_valid || $past(line_coming, 4));
+
 endmodule
