@@ -359,8 +359,7 @@ What is not checked here
 ------------------------
 
 The testbench sees only the ports, so the following are left to other checks: that no two slices drive the delivery
-merge in one cycle, the clock gating ratio and the slice clock gate itself (only its effect on the SRAMs is seen), the
-floorplan findings (R9, R11) and the power figures (R10, section Power checks). The full-load run keeps stacks at most
+merge in one cycle, the clock gating ratio, the floorplan findings (R9, R11) and the power figures (R10, section Power checks). The full-load run keeps stacks at most
 four deep, because deeper stacks with C = 4 need more than one request a cycle. Stacks deeper than C are covered by the
 directed case above. ``CREDIT_LIMIT`` and ``SCAN_DISTANCE`` are written only with their unused bits at 0, since the
 specification does not say whether saturation applies to the field or to the whole written word. The exact cycle of a
@@ -368,9 +367,17 @@ register write, and so the same-cycle rules of ``STATUS`` and ``DROPPED_RETURNS`
 checks accept any cycle of the transfer. The count of ``DROPPED_RETURNS`` is not driven to its saturation at 0xFFFF,
 which would take 65,535 cycles.
 
-Some faults of the RTL change nothing that the specification fixes at the ports, so no test can show them. An enable
-of the slice clock gate, of a ray's record gate or of the delivery stage's gates that is wider than needed costs only
-power, since the gated registers then load the values they hold. A lane's prefetch offer that is granted a cycle late,
+The slice clock gate and the delivery stage's gates are checked on the RTL by two assertions of the design
+(``slice_clock_stops`` and ``delivery_clock_stops``): the slice clock must stop once the slice has held no stack
+entry or pending pop and seen no transfer for eight cycles, and the delivery gates must open only for a line in the
+stage or a pop or token taken four cycles before. Netlist runs do not carry them. No run raises ``test_mode``, so the
+bypass of the reset synchronizers in test mode is not simulated; sign-off times its paths in the shift and capture
+modes.
+
+Some faults of the RTL change nothing that the specification fixes at the ports, so no port check can show them. An
+enable of the slice clock gate, of a ray's record gate or of the delivery stage's gates that is wider than needed
+costs only power, since the gated registers then load the values they hold; the two assertions above catch this for
+the slice and delivery gates, but the mutant check reads the RTL without assertions. A lane's prefetch offer that is granted a cycle late,
 or dropped when it is not granted at once and read again later, and a lane round-robin pointer that a reset leaves
 alone change only the timing and order of requests. The choice of a free line slot changes only the tag. A takeover test that also counts a held line at the
 candidate's own depth changes nothing, because a held line's depth is never a candidate. A reset lost
