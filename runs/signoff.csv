@@ -1,0 +1,27 @@
+name,figure,value
+npf,bench_lines_per_kcycle,1000
+npf,bench_pop_to_line_cycles,6
+npf,cell_area_um2,6191.97
+npf,core_area_um2,194348
+npf,die_area_um2,311554
+npf,excepted_endpoints,742
+npf,exceptions,20
+npf,hold_slack_ns,0.011522
+npf,max_delays_ns,14.166
+npf,period_ns,0.833
+npf,power_mw,104.025
+npf,setup_slack_ns,0.000303
+npf,synth_cells,14860
+npf,timed_endpoints,51024
+npf,wire_length_um,1.46183e+06
+npf_slice,bench_lines_per_kcycle,1000
+npf_slice,bench_pop_to_line_cycles,6
+npf_slice,cell_area_um2,9767.32
+npf_slice,core_area_um2,37638.1
+npf_slice,die_area_um2,37638.1
+npf_slice,hold_slack_ns,0.00365
+npf_slice,period_ns,0.833
+npf_slice,power_mw,9.6844
+npf_slice,setup_slack_ns,0.003922
+npf_slice,synth_cells,54609
+npf_slice,wire_length_um,876724
