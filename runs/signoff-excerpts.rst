@@ -50,6 +50,14 @@ reason (answered by commit eadd891) and levels on the slice's failing report; mu
 Earlier excerpts
 ----------------
 
+From the CI run on a clean clone of commit 3354bdb (``ci: 26 passed, 0 failed``), top function checks::
+
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        14 of 14 items passed, 972 s
+   PASS  coverage     3 of 3 items passed, 1065 s
+   OPEN  mutants      1 of 2 items passed, 1648 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
 From the CI run on a clean clone of commit c150787 (17 minutes, ``ci: 11 passed, 0 failed``).
 
 Top, function checks::
