@@ -1,5 +1,6 @@
 include = "signoff/npf_slice.limits.toml"
 design = "designs/npf_slice.json"
+patience = 5
 
 [files]
 synth = "build/npf_slice/synth.v"
