@@ -1,6 +1,6 @@
 include = ["signoff/npf.limits.toml", "signoff/npf_bumps.toml"]
 design = "designs/npf.json"
-patience = 3
+patience = 5
 
 [files]
 synth = "build/npf/synth.v"
