@@ -99,7 +99,8 @@
       "+test=regs",
       "+test=backpressure",
       "+test=errors",
-      "+test=cases"
+      "+test=cases",
+      "+test=test_mode"
     ]
   },
   "flow": {

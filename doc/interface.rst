@@ -322,6 +322,14 @@ domains by two-flop synchronizers, which take up to three edges of the receiving
 domain's side of the register handshake must be cleared before the resetting domain leaves reset: three ``reg_clk``
 edges take at most 15 ns. Both clocks must run during a reset.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 (scan capture), the release of each reset reaches its domain straight
+from the pin, without the two synchronizer edges. ``tu_push_ready``, ``tu_pop_ready`` and ``nc_req_valid`` then stay
+low until 4 or 5 ``clk`` cycles after the release of ``rst_n``, two cycles fewer than in functional operation. The
+register port's front end leaves reset at the release of ``reg_rst_n`` and takes two more ``reg_clk`` edges to see the
+``clk`` domain running, one of which overlaps the edge that samples ``reg_req``. A register request raised before the
+first ``reg_clk`` edge after that release is therefore acknowledged one ``reg_clk`` cycle later than the same request
+in steady operation, against three cycles later in functional operation.
+
 Outcomes where requests meet
 ----------------------------
 

@@ -96,9 +96,9 @@ Checks
        ``rst_n`` are dropped, and no request from before the reset returns after it.
    * - Readies and resets
      - ``tu_push_ready`` is high outside reset. While ``rst_n`` is asserted ``tu_push_ready``, ``tu_pop_ready``,
-       ``nc_req_valid`` and ``tu_line_valid`` are low, and ``tu_push_ready`` rises 6 or 7 edges after the release.
-       Returns in that time are not counted. ``tu_pop_ready`` does not change between the falling edge, where the
-       inputs change, and the next rising edge.
+       ``nc_req_valid`` and ``tu_line_valid`` are low, and ``tu_push_ready`` rises 6 or 7 edges after the release
+       (4 or 5 with ``test_mode`` at 1). Returns in that time are not counted. ``tu_pop_ready`` does not change
+       between the falling edge, where the inputs change, and the next rising edge.
    * - Register port
      - ``reg_ack`` rises only while ``reg_req`` is high and falls only after it is low, is low while ``reg_rst_n`` is
        asserted, does not rise while ``rst_n`` is asserted (after 15 ns for the reset to reach the port), and every
@@ -110,8 +110,8 @@ Checks
 Runs
 ----
 
-Each run is one set of plusargs. Together they take about 26 seconds in Verilator on the build machine when it is
-lightly loaded and about 30 while it is loaded by other jobs, most of it in ``cases``, ``workload``, ``regs`` and
+Each run is one set of plusargs. Together they take about 28 seconds in Verilator on the build machine when it is
+lightly loaded and about 33 while it is loaded by other jobs, most of it in ``cases``, ``workload``, ``regs`` and
 ``resets_min``. The ``clk`` domain
 simulates at about 1,000 cycles a second while rays are resident in every slice, and at 2,500 with one slice busy.
 A run prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` otherwise. A watchdog ends a run
@@ -178,6 +178,15 @@ at about twice its normal length.
      - Directed cases, listed below.
      - As listed.
      - R2, R3, R4, R6, R12 to R15, pipeline model cases
+   * - ``+test=test_mode +seed=1``
+     - ``test_mode`` at 1 and ``scan_en`` at 0 from the first reset. ``rst_n`` released at five phases of a ``clk``
+       cycle in test mode and in functional mode, then in each mode reads of ``SLICE_ENABLE``, ``CREDIT_LIMIT`` and
+       ``SCAN_DISTANCE`` raised 0.5 ns after the release of a ``reg_rst_n``, and random traffic in test mode.
+     - ``tu_push_ready`` and ``tu_pop_ready`` rise 4 or 5 edges after the release of ``rst_n`` in test mode and 6 or
+       7 in functional mode, with ``nc_req_valid`` low until then. Each read raised at the release of ``reg_rst_n``
+       returns the written value and is acknowledged 1 ``reg_clk`` cycle later than the same read in steady operation
+       in test mode, and 3 cycles later in functional mode.
+     - Resets in scan capture
 
 The directed cases run in this order:
 
@@ -264,7 +273,7 @@ Running the testbench
 The testbench is built by Verilator (5.0 or later) from the project root, with the RTL first, then the macro models
 and then the testbench. The includes of ``tb/npf_tb.sv`` are relative to the root::
 
-    verilator --binary --timing -j 4 --top-module npf_tb -Mdir build/tb \
+    verilator --binary --timing -j 4 -Wno-fatal --top-module npf_tb -Mdir build/tb \
       rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv sim/*.sv \
       tb/npf_tb_pkg.sv tb/npf_model.sv tb/npf_node_cache.sv tb/npf_reg_driver.sv tb/npf_tb.sv
     build/tb/Vnpf_tb +test=workload +seed=1
@@ -370,9 +379,9 @@ which would take 65,535 cycles.
 The slice clock gate and the delivery stage's gates are checked on the RTL by two assertions of the design
 (``slice_clock_stops`` and ``delivery_clock_stops``): the slice clock must stop once the slice has held no stack
 entry or pending pop and seen no transfer for eight cycles, and the delivery gates must open only for a line in the
-stage or a pop or token taken four cycles before. Netlist runs do not carry them. No run raises ``test_mode``, so the
-bypass of the reset synchronizers in test mode is not simulated; sign-off times its paths in the shift and capture
-modes.
+stage or a pop or token taken four cycles before. Netlist runs do not carry them. The bypass of the reset
+synchronizers is simulated only in scan capture (``+test=test_mode``), and sign-off times its paths in the shift and
+capture modes.
 
 Some faults of the RTL change nothing that the specification fixes at the ports, so no port check can show them. An
 enable of the slice clock gate, of a ray's record gate or of the delivery stage's gates that is wider than needed

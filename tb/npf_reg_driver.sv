@@ -30,6 +30,13 @@ module npf_reg_driver (
 
   bit busy = 0;
   bit cut = 0;
+
+  // reg_req raised just after the release of reg_rst_n instead of two falling edges after the start
+  bit raise_at_release = 0;
+  localparam realtime RAISE_AFTER_RELEASE = 0.5ns;
+
+  // rising reg_clk edges from reg_req up to the one that saw reg_ack, 0 while unacknowledged
+  int ack_edges = 0;
   longint transfers_done = 0;
   longint transfers_cut = 0;
   longint reads_checked = 0;
@@ -102,6 +109,7 @@ module npf_reg_driver (
     longint last;
     longint reset_seen;
     int waited;
+    int edges;
     bit acked;
     bit raised;
     realtime ack_time;
@@ -111,17 +119,27 @@ module npf_reg_driver (
     done = 0;
     acked = 0;
     raised = 0;
+    ack_edges = 0;
+    edges = 0;
     read_data = 'x;
 
     // start with reg_req low after a front-end reset
-    @(negedge reg_clk);
-    while (!reg_rst_n) begin
+    if (raise_at_release) begin
+      reg_write = write;
+      reg_addr = address;
+      reg_wdata = data;
+      wait (reg_rst_n);
+      #(RAISE_AFTER_RELEASE);
+    end else begin
+      @(negedge reg_clk);
+      while (!reg_rst_n) begin
+        @(negedge reg_clk);
+      end
+      reg_write = write;
+      reg_addr = address;
+      reg_wdata = data;
       @(negedge reg_clk);
     end
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = data;
-    @(negedge reg_clk);
     if (!reg_rst_n) begin
       cut = 1;
     end
@@ -136,10 +154,12 @@ module npf_reg_driver (
       waited = 0;
       while (!cut && !acked) begin
         @(posedge reg_clk);
+        edges++;
         if (cut || !reg_rst_n) begin
           cut = 1;
         end else if (reg_ack) begin
           acked = 1;
+          ack_edges = edges;
           last = cycle;
           ack_time = $realtime;
           read_data = reg_rdata;

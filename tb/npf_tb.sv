@@ -150,6 +150,9 @@ module npf_tb;
     u_reg.model = model;
     $display("npf_tb: test %s seed %0d clk %0.3f ns", test_name, seed, clk_period_ns);
 
+    // scan capture from the first reset on
+    test_mode = test_name == "test_mode";
+
     power_up();
     case (test_name)
       "workload": run_workload();
@@ -162,6 +165,7 @@ module npf_tb;
       "backpressure": run_backpressure();
       "errors": run_errors();
       "cases": run_cases();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

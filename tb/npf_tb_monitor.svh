@@ -8,6 +8,9 @@
   int ready_edges_high = 0;
   bit rst_changed = 0;
 
+  // earliest ready edge after the release of rst_n, two sooner in test mode
+  int ready_first = 6;
+
   // node addresses and tags
   int addr_outstanding [logic [47:0]];
   int addr_requests [logic [47:0]];
@@ -96,6 +99,7 @@
   always @(posedge rst_n) begin
     release_edges = 0;
     released = 1;
+    ready_first = test_mode ? 4 : 6;
   end
 
   function automatic int slice_of_ray(int ray);
@@ -191,17 +195,18 @@
           if (release_edges - 1 > ready_edges_high) begin
             ready_edges_high = release_edges - 1;
           end
-          if (release_edges - 1 < 6 || release_edges - 1 > 7) begin
-            fail($sformatf("tu_push_ready rose %0d cycles after the release of rst_n, expected 6 or 7",
-                           release_edges - 1));
+          if (release_edges - 1 < ready_first || release_edges - 1 > ready_first + 1) begin
+            fail($sformatf("tu_push_ready rose %0d cycles after the release of rst_n, expected %0d or %0d",
+                           release_edges - 1, ready_first, ready_first + 1));
           end
           reset_window = 0;
-        end else if (release_edges - 1 > 7) begin
-          fail("tu_push_ready still low 7 cycles after the release of rst_n");
+        end else if (release_edges - 1 > ready_first + 1) begin
+          fail($sformatf("tu_push_ready still low %0d cycles after the release of rst_n", ready_first + 1));
           reset_window = 0;
         end
-        if (release_edges - 1 < 6 && (tu_pop_ready || nc_req_valid)) begin
-          fail("tu_pop_ready or nc_req_valid high less than 6 cycles after the release of rst_n");
+        if (release_edges - 1 < ready_first && (tu_pop_ready || nc_req_valid)) begin
+          fail($sformatf("tu_pop_ready or nc_req_valid high less than %0d cycles after the release of rst_n",
+                         ready_first));
         end
       end else if (!tu_push_ready && !reset_window) begin
         fail("tu_push_ready low outside reset");

@@ -775,3 +775,146 @@
       u_reg.read(ADDR_STATUS, data);
     end
   endtask
+
+  // release of rst_n in either mode
+  task automatic check_release(bit mode, real phase);
+    int first;
+    int push_edge;
+    int pop_edge;
+    string name;
+    first = mode ? 4 : 6;
+    name = mode ? "test mode" : "functional mode";
+    push_edge = -1;
+    pop_edge = -1;
+
+    // the mode changes only while rst_n holds the clk domain in reset
+    wait_quiet(20);
+    off_edge();
+    rst_n = 0;
+    wait_ns(5.0);
+    test_mode = mode;
+    wait_ns(15.0);
+    @(posedge clk);
+    wait_ns(clk_period_ns * phase);
+    rst_n = 1;
+
+    // outputs seen on the falling edge after each rising edge
+    for (int edge_count = 1; edge_count <= first + 3; edge_count++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (edge_count < first && (tu_push_ready || tu_pop_ready || nc_req_valid)) begin
+        fail($sformatf("%s: tu_push_ready %b, tu_pop_ready %b, nc_req_valid %b %0d edges after rst_n, expected low",
+                       name, tu_push_ready, tu_pop_ready, nc_req_valid, edge_count));
+      end
+      if (tu_push_ready && push_edge < 0) begin
+        push_edge = edge_count;
+      end
+      if (tu_pop_ready && pop_edge < 0) begin
+        pop_edge = edge_count;
+      end
+    end
+    $display("npf_tb: %s, rst_n released at %0d%% of a clk cycle: readies high after %0d (push) and %0d (pop) edges",
+             name, int'(phase * 100.0), push_edge, pop_edge);
+    if (push_edge < first || push_edge > first + 1 || pop_edge < first || pop_edge > first + 1) begin
+      fail($sformatf("%s: readies rose %0d (push) and %0d (pop) edges after rst_n, expected %0d or %0d",
+                     name, push_edge, pop_edge, first, first + 1));
+    end
+  endtask
+
+  // a read in steady operation, then the same read raised right after a reg_rst_n
+  task automatic check_register_release(bit mode, logic [7:0] address);
+    int later;
+    int steady;
+    int after;
+    string name;
+    later = mode ? 1 : 3;
+    name = mode ? "test mode" : "functional mode";
+
+    begin
+      logic [31:0] data;
+      u_reg.read(address, data);
+    end
+    steady = u_reg.ack_edges;
+
+    // the read starts an edge into the reset, so that the driver does not count it as cut
+    @(negedge reg_clk);
+    reg_rst_n = 0;
+    u_reg.raise_at_release = 1;
+    @(negedge reg_clk);
+    fork
+      begin
+        logic [31:0] data;
+        u_reg.read(address, data);
+      end
+    join_none
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1;
+    wait (!u_reg.busy);
+    u_reg.raise_at_release = 0;
+    after = u_reg.ack_edges;
+
+    $display("npf_tb: %s, read of %02h: reg_ack after %0d reg_clk edges in steady operation, %0d after reg_rst_n",
+             name, address, steady, after);
+    if (steady == 0 || after == 0) begin
+      fail($sformatf("%s: read of %02h not acknowledged (steady %0d, after reg_rst_n %0d edges)", name, address,
+                     steady, after));
+    end else if (after - steady != later) begin
+      fail($sformatf("%s: read after reg_rst_n acknowledged %0d reg_clk cycles later than in steady operation, expected %0d",
+                     name, after - steady, later));
+    end
+  endtask
+
+  task automatic run_test_mode();
+    real phases [5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+    bit modes [2] = '{1, 0};
+    logic [63:0] entries [$];
+    longint lines_before;
+    longint pops_before;
+    int ray;
+
+    // rst_n release at several clk phases, in both modes
+    foreach (phases[i]) begin
+      check_release(1, phases[i]);
+    end
+    foreach (phases[i]) begin
+      check_release(0, phases[i]);
+    end
+
+    // reg_rst_n release, with written values that the reads must return
+    foreach (modes[i]) begin
+      check_release(modes[i], 0.5);
+      u_reg.write(ADDR_CREDIT_LIMIT, 2);
+      u_reg.write(ADDR_SCAN_DISTANCE, 6);
+      u_reg.write(ADDR_SLICE_ENABLE, 32'h2D);
+      check_register_release(modes[i], ADDR_CREDIT_LIMIT);
+      check_register_release(modes[i], ADDR_SCAN_DISTANCE);
+      check_register_release(modes[i], ADDR_SLICE_ENABLE);
+      u_reg.read_registers();
+    end
+
+    // traffic in test mode
+    check_release(1, 0.5);
+    lines_before = lines_total;
+    pops_before = model.pops_taken;
+    ray = random_range(0, RAYS - 1);
+    fill_ray(ray, 3, entries);
+    wait_returned(entries[2][63:16], 400);
+    wait_cycles(10);
+    expect_hit[ray] = 1;
+    pop_now(ray);
+    wait_delivered(ray);
+    ray_count = RAYS;
+    pop_percent = 30;
+    push_percent = 35;
+    depth_cap = 4;
+    u_nc.delay_min = 2;
+    u_nc.delay_max = 30;
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(300);
+    stop_traffic();
+    wait_all_delivered();
+    if (model.pops_taken - pops_before < 10 || lines_total - lines_before < 10) begin
+      fail($sformatf("test mode traffic took %0d pops and delivered %0d lines, expected at least 10 each",
+                     model.pops_taken - pops_before, lines_total - lines_before));
+    end
+  endtask
