@@ -1,51 +1,92 @@
 Sign-off report excerpts
 ========================
 
-Slice, whole run on commit 3354bdb (slice-r15 layout, rebuilt identically), ``signoff run signoff/npf_slice.toml -j 8
---record``, 5,638 s. The func-mode audit at SS was stopped after 60 minutes, while a CI run on a clean clone shared
-the machine; the same checks passed in the whole run of commit 9828e51 on the same layout. IR drop: 0.203% (VDD) and
-0.177% (VSS) at clkbuf_leaf_1_clk. Slack: setup +3.922 ps (func and capture, SS), hold +3.65 ps (FF)::
+Slice, whole run on commit 118f53e (slice-r15 layout), ``signoff run signoff/npf_slice.toml -j 8 --record``, 8,612 s,
+sharing the machine with testbench builds and a 40-minute ``--only exceptions`` run of the top. The testbench files
+were being changed in the working tree while this run read them (the ``test_mode`` run, committed as e7ac2f7); the
+slice's own runs use ``+test=workload`` alone, which that change does not alter. The three constraint audits at SS
+(func, shift, capture) each ran for about two hours at one thread, within the time-out of ``patience = 5`` that this
+commit set. IR drop: 0.203% (VDD) and 0.177% (VSS) at clkbuf_leaf_1_clk. Slack: setup +3.922 ps (func and capture,
+SS), hold +4.196 ps (SS) and +3.65 ps (FF)::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  placement    4 of 4 items passed, 66 s
+   PASS  placement    4 of 4 items passed, 62 s
    PASS  size         2 of 2 items passed, 72 s
-   PASS  structure    6 of 6 items passed, 88 s
-   PASS  grid         7 of 7 items passed, 91 s
-   PASS  design       14 of 14 items passed, 118 s
-   PASS  crossings    4 of 4 items passed, 232 s
-   PASS  lvs          7 of 7 items passed, 504 s
-   PASS  equiv        6 of 6 items passed, 550 s
-   PASS  rtl          6 of 6 items passed, 642 s
-   PASS  coverage     3 of 3 items passed, 830 s
-   PASS  bench        4 of 4 items passed, 1186 s
-   PASS  macros       11 of 11 items passed, 1572 s
-   PASS  parasitics   3 of 3 items passed, 1802 s
-   PASS  electrical   19 of 19 items passed, 1803 s
-   PASS  slack        66 of 66 items passed, 1806 s
-   PASS  corners      14 of 14 items passed, 1808 s
-   PASS  power        3 of 3 items passed, 1916 s
-   PASS  routing      6 of 6 items passed, 2150 s
-   PASS  gatesim      2 of 2 items passed, 2332 s
-   PASS  drc          3 of 3 items passed, 2734 s
-   PASS  ir           2 of 2 items passed, 2784 s
-   OPEN  mutants      1 of 2 items passed, 2954 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside); see /var/cache/npf-build/signoff/npf_slice/mutant
-   ERROR sdc          0 of 1 items passed, 5638 s
-           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/npf-build/signoff/npf_slice/timing
-   ERROR exceptions   0 of 1 items passed, 5638 s
-           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/npf-build/signoff/npf_slice/timing
-   ERROR clocks       0 of 1 items passed, 5638 s
-           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/npf-build/signoff/npf_slice/timing
-   ERROR constrained  0 of 1 items passed, 5638 s
-           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/npf-build/signoff/npf_slice/timing
-   figures: bench_lines_per_kcycle=1000 bench_pop_to_line_cycles=6 synth_cells=54609 die_area_um2=37638 core_area_um2=37638 cell_area_um2=9767.3 wire_length_um=8.7672e+05 power_mw=9.6844 period_ns=0.833 setup_slack_ns=0.003922 hold_slack_ns=0.00365
-   SIGNOFF FAIL npf_slice (not signed off): 22 passed; failed: clocks, sdc, constrained, exceptions; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  structure    6 of 6 items passed, 86 s
+   PASS  grid         7 of 7 items passed, 88 s
+   PASS  design       14 of 14 items passed, 141 s
+   PASS  crossings    4 of 4 items passed, 241 s
+   PASS  lvs          7 of 7 items passed, 544 s
+   PASS  rtl          6 of 6 items passed, 685 s
+   PASS  macros       11 of 11 items passed, 855 s
+   PASS  coverage     3 of 3 items passed, 974 s
+   PASS  bench        4 of 4 items passed, 1050 s
+   PASS  equiv        6 of 6 items passed, 1286 s
+   PASS  parasitics   3 of 3 items passed, 1300 s
+   PASS  electrical   19 of 19 items passed, 1300 s
+   PASS  slack        66 of 66 items passed, 1304 s
+   PASS  corners      14 of 14 items passed, 1305 s
+   PASS  gatesim      2 of 2 items passed, 2084 s
+   PASS  power        3 of 3 items passed, 2510 s
+   PASS  routing      6 of 6 items passed, 2521 s
+   PASS  ir           2 of 2 items passed, 2948 s
+   PASS  drc          3 of 3 items passed, 3068 s
+   OPEN  mutants      1 of 2 items passed, 3279 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  exceptions   3 of 3 items passed, 8610 s
+   PASS  constrained  26 of 26 items passed, 8610 s
+   PASS  clocks       15 of 15 items passed, 8610 s
+   PASS  sdc          29 of 29 items passed, 8612 s
+   figures: bench_lines_per_kcycle=1000 bench_pop_to_line_cycles=6 synth_cells=54609 die_area_um2=37638 core_area_um2=37638 cell_area_um2=9767.3 wire_length_um=8.7672e+05 power_mw=9.6844 period_ns=0.833 setup_slack_ns=0.003922 hold_slack_ns=0.00365 timed_endpoints=54963 exceptions=11 excepted_endpoints=32
+   SIGNOFF OPEN npf_slice (not signed off): 26 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Top, whole run on the top-r13 layout before commit 87a6a50 (its report folder was lost with the
-build folder, so no lines are quoted; the figures are as noted when it ran): 25 checks passed, with setup +0.3 ps at SS on the path from u_slice_0's
-line data into the delivery merge, outputs +157 ps, hold +11.5 ps, IR drop 1.040% (VDD) and 0.971% (VSS), power
-104 mW. gatesim failed on slice assertions at the first edge (answered by commit 87a6a50), exceptions on a missing
-reason (answered by commit eadd891) and levels on the slice's failing report; mutants were open.
+The previous whole run of the same layout (commit 3354bdb, 5,638 s, while a CI run shared the machine) passed the
+same 22 layout and function checks with the same figures and stopped its func-mode audit at SS after 60 minutes.
+
+Top, whole run on commit e7ac2f7 (top-r13 layout, slice-r15 views), ``signoff run signoff/npf.toml -j 8 --record``,
+9,070 s, after the slice's whole run above. Slack: setup +0.303 ps at SS (u_slice_0's line data into the delivery
+merge), hold +35.2 ps (SS) and +11.5 ps (FF). IR drop at the bumps: 0.675% (VDD, at u_slice_5) and 0.634% (VSS, at
+u_slice_1). The testbench's 11 runs took 44.4 s of simulation while the mutant runs shared the machine. ``levels``
+is open because the slice's report is open on its mutants::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  structure    6 of 6 items passed, 80 s
+   PASS  placement    4 of 4 items passed, 126 s
+   PASS  design       14 of 14 items passed, 128 s
+   PASS  equiv        6 of 6 items passed, 230 s
+   PASS  crossings    11 of 11 items passed, 351 s
+   PASS  grid         7 of 7 items passed, 487 s
+   PASS  parasitics   3 of 3 items passed, 541 s
+   PASS  electrical   19 of 19 items passed, 543 s
+   PASS  slack        66 of 66 items passed, 548 s
+   PASS  corners      14 of 14 items passed, 553 s
+   PASS  rtl          6 of 6 items passed, 1334 s
+   PASS  macros       7 of 7 items passed, 1440 s
+   PASS  coverage     3 of 3 items passed, 1591 s
+   PASS  clocks       24 of 24 items passed, 1606 s
+   PASS  exceptions   3 of 3 items passed, 1606 s
+   PASS  constrained  26 of 26 items passed, 1607 s
+   PASS  sdc          30 of 30 items passed, 1623 s
+   PASS  power        4 of 4 items passed, 1717 s
+   PASS  bench        15 of 15 items passed, 1820 s
+   PASS  gatesim      22 of 22 items passed, 1926 s
+   PASS  lvs          7 of 7 items passed, 2384 s
+   PASS  routing      6 of 6 items passed, 2455 s
+   PASS  ir           2 of 2 items passed, 2524 s
+   OPEN  mutants      1 of 2 items passed, 3928 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 9070 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail npf_slice: build/signoff/npf_slice/report.json says OPEN
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_lines_per_kcycle=1000 bench_pop_to_line_cycles=6 synth_cells=14860 die_area_um2=3.1155e+05 core_area_um2=1.9435e+05 cell_area_um2=6192 wire_length_um=1.4618e+06 power_mw=71.467 period_ns=0.833 setup_slack_ns=0.000303 hold_slack_ns=0.011522 timed_endpoints=51024 exceptions=20 excepted_endpoints=742 max_delays_ns=14.166
+   SIGNOFF OPEN npf (not signed off): 27 passed; open: mutants, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's previous whole run (top-r13 layout, before commit 87a6a50, report folder lost with the build folder) had
+failed gatesim, exceptions and levels. Here gatesim and exceptions pass, and levels is open rather than failed. That run noted 104 mW and an IR drop of 1.040%
+(VDD) and 0.971% (VSS), against 71.5 mW and 0.675% and 0.634% here on the same layout. The cause of the difference
+was not traced; the figures of this run are the ones quoted.
 
 Earlier excerpts
 ----------------

@@ -9,7 +9,7 @@ npf,exceptions,20
 npf,hold_slack_ns,0.011522
 npf,max_delays_ns,14.166
 npf,period_ns,0.833
-npf,power_mw,104.025
+npf,power_mw,71.4673
 npf,setup_slack_ns,0.000303
 npf,synth_cells,14860
 npf,timed_endpoints,51024
@@ -19,9 +19,12 @@ npf_slice,bench_pop_to_line_cycles,6
 npf_slice,cell_area_um2,9767.32
 npf_slice,core_area_um2,37638.1
 npf_slice,die_area_um2,37638.1
+npf_slice,excepted_endpoints,32
+npf_slice,exceptions,11
 npf_slice,hold_slack_ns,0.00365
 npf_slice,period_ns,0.833
 npf_slice,power_mw,9.6844
 npf_slice,setup_slack_ns,0.003922
 npf_slice,synth_cells,54609
+npf_slice,timed_endpoints,54963
 npf_slice,wire_length_um,876724
