@@ -100,7 +100,8 @@
       "+test=backpressure",
       "+test=errors",
       "+test=cases",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=latency"
     ]
   },
   "flow": {

@@ -78,7 +78,8 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency"
     ]
   },
   "flow": {

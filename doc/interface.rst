@@ -240,6 +240,25 @@ Which lines are requested, and in what order, is free: a testbench must not expe
 block never has two requests with the same tag outstanding, and it issues at most one request a cycle. The same node
 address may be requested more than once, for different rays or again after its line gave way.
 
+Without contention a request leaves at a fixed time. This holds in a block where no other ray has a line that it can
+request, no request is outstanding at the node cache, no pop waits for its line, no push or pop is taken between the transfer and the request, ``nc_req_ready`` is
+high and the last register transfer ended at least 20 cycles before the push or pop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - ``nc_req_valid`` rises
+   * - Prefetch of a pushed entry, for a ray with a free credit
+     - 11 clock edges after the edge that took the push
+   * - Prefetch of a pushed entry that takes over the line of a deeper entry (all credits in use, the deeper line
+       returned at least 10 cycles before the push)
+     - 11 clock edges after the edge that took the push
+   * - Demand for a popped entry whose line was never requested
+     - 10 clock edges after the edge that took the pop
+
+Under contention a request can leave later, and the order stays free.
+
 Throughput
 ----------
 
@@ -351,8 +370,10 @@ Outcomes where requests meet
    * - Pop whose line returns later
      - Delivered after the return, with its own entry and line; the order against other rays' lines is free.
    * - A return and a delivery needing the same line buffer bank in one cycle
-     - Both complete; the delivery keeps its fixed latency unless the bank's write buffer is full, in which case the
-       delivery is made later as if the line had not been there.
+     - Both complete, and the delivery keeps its fixed latency. A slice holds up to two returned lines that wait for
+       their banks (tag bits [7:6]). When both places are taken and a third line returns, the older waiting line is
+       written out at once, and a delivery in that cycle from that line's bank, or of that line itself, is made later
+       as if the line had not been there. Deliveries from the other banks keep their fixed latency.
    * - Demand for a ray whose credits are all in use
      - The ray's deepest held line gives way; if none is held yet, the demand waits for the first of its lines to
        arrive and takes that one.

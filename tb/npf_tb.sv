@@ -166,6 +166,7 @@ module npf_tb;
       "errors": run_errors();
       "cases": run_cases();
       "test_mode": run_test_mode();
+      "latency": run_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -180,7 +181,7 @@ module npf_tb;
     case (name)
       "cases": limit = 30000;
       "regs", "resets_min": limit = 24000;
-      "workload": limit = 16000;
+      "workload", "latency": limit = 16000;
       "backpressure", "errors": limit = 10000;
       default: limit = 8000;
     endcase

@@ -911,6 +911,83 @@
     end
   endtask
 
+  // four pops read banks A, A, B and B in successive cycles while lines of banks A, A, B and X return
+  // with them: the third and fourth returns find the write buffer full and force its older line, of
+  // bank A each time, while the pop of that cycle reads bank B
+  task automatic case_write_buffer_banks(int slice);
+    int bank_a;
+    int bank_b;
+    int bank_x;
+    int readers [4];
+    int targets [4];
+    logic [63:0] held [4];
+    logic [63:0] entries [$];
+    logic [63:0] returned [$];
+    longint at;
+    bank_a = slice % 4;
+    bank_b = (slice + 1) % 4;
+    bank_x = (slice + 2) % 4;
+    readers[0] = bank_ray(slice, bank_a, 0);
+    readers[1] = bank_ray(slice, bank_a, 1);
+    readers[2] = bank_ray(slice, bank_b, 0);
+    readers[3] = bank_ray(slice, bank_b, 1);
+    targets[0] = bank_ray(slice, bank_a, 2);
+    targets[1] = bank_ray(slice, bank_a, 3);
+    targets[2] = bank_ray(slice, bank_b, 2);
+    targets[3] = bank_ray(slice, bank_x, 0);
+    wait_quiet(20);
+
+    // readers, one held line each
+    foreach (readers[k]) begin
+      fill_ray(readers[k], 1, entries);
+      returned.push_back(entries[0]);
+    end
+    foreach (returned[k]) begin
+      wait_returned(returned[k][63:16], 400);
+    end
+
+    // targets, their lines requested and kept back
+    foreach (targets[k]) begin
+      held[k] = new_entry();
+      u_nc.hold(held[k][63:16]);
+      push_now(targets[k], held[k]);
+    end
+    foreach (targets[k]) begin
+      wait_requested(held[k][63:16], 400);
+    end
+    wait_cycles(20);
+
+    // each return in the cycle of its pop
+    at = cycle + 10;
+    foreach (readers[k]) begin
+      expect_hit[readers[k]] = 1;
+      script_pop(at + k, readers[k]);
+      u_nc.release_at(held[k][63:16], at + k);
+    end
+    run_script();
+    wait_all_delivered();
+
+    // A pop or return that slipped by a cycle would leave the buffer short of the full state, so the
+    // case fails rather than pass without testing it.
+    foreach (readers[k]) begin
+      if (last_touch[readers[k]] != at + k) begin
+        fail($sformatf("write buffer banks: pop of ray %0d taken in cycle %0d, planned for %0d",
+                       readers[k], last_touch[readers[k]], at + k));
+      end
+      if (!addr_returned.exists(held[k][63:16]) || addr_returned[held[k][63:16]] != at + k) begin
+        fail($sformatf("write buffer banks: line of ray %0d not returned in cycle %0d", targets[k], at + k));
+      end
+    end
+    wait_cycles(20);
+
+    // targets find the lines that waited
+    foreach (targets[k]) begin
+      expect_hit[targets[k]] = 1;
+      pop_now(targets[k]);
+      wait_delivered(targets[k]);
+    end
+  endtask
+
   // prefetch off and the node cache stalled, so that the pops wait as demands; the first pop
   // follows its push in the next cycle and takes the entry from the stack's write register
   task automatic case_demand_stalled(int slice);

@@ -918,3 +918,174 @@
                      model.pops_taken - pops_before, lines_total - lines_before));
     end
   endtask
+
+  // request timing in an otherwise idle block
+  typedef enum int {
+    TIMED_FREE_CREDIT,
+    TIMED_TAKEOVER,
+    TIMED_DEMAND,
+    TIMED_HIT
+  } timed_case_t;
+
+  string timed_name [4] = '{"prefetch with a free credit", "prefetch taking over a deeper line", "demand",
+                            "pop finding its line"};
+  int timed_expected [4] = '{11, 11, 10, 6};
+  int timed_count [4] = '{default: 0};
+  int timed_low [4] = '{default: 1000};
+  int timed_high [4] = '{default: -1};
+
+  // Called on the falling edge after the transfer. A signal first high in cycle q, after a transfer taken at
+  // the edge that ends cycle p, rose q - p - 1 edges after that edge, as the monitor counts the pop latency.
+  task automatic time_rise(timed_case_t which, int ray, logic [47:0] address, longint taken);
+    int edges;
+    bit line;
+    bit reported;
+    string signal;
+    string transfer;
+    line = which == TIMED_HIT;
+    signal = line ? "tu_line_valid" : "nc_req_valid";
+    transfer = which == TIMED_DEMAND || line ? "pop" : "push";
+    edges = -1;
+    reported = 0;
+    while (cycle <= taken + 100) begin
+      if (line ? tu_line_valid && int'(tu_line_ray) == ray : nc_req_valid && nc_req_addr == address) begin
+        edges = int'(cycle - taken) - 1;
+        break;
+      end
+      if (!line && nc_req_valid && !reported) begin
+        fail($sformatf("ray %0d, %s: request %h tag %h offered while waiting for %h, so the block is not idle",
+                       ray, timed_name[which], nc_req_addr, nc_req_tag, address));
+        reported = 1;
+      end
+      @(negedge clk);
+    end
+
+    if (edges < 0) begin
+      fail($sformatf("ray %0d, %s: %s did not rise within 100 edges of the %s in cycle %0d, expected %0d edges",
+                     ray, timed_name[which], signal, transfer, taken, timed_expected[which]));
+      return;
+    end
+    timed_count[which]++;
+    if (edges < timed_low[which]) begin
+      timed_low[which] = edges;
+    end
+    if (edges > timed_high[which]) begin
+      timed_high[which] = edges;
+    end
+    if (edges != timed_expected[which]) begin
+      fail($sformatf("ray %0d, %s: %s rose %0d edges after the %s in cycle %0d, expected %0d",
+                     ray, timed_name[which], signal, edges, transfer, taken, timed_expected[which]));
+    end
+  endtask
+
+  // nothing waiting, outstanding or offered, then the given number of cycles
+  task automatic wait_idle(int ray, int gap);
+    int waited;
+    waited = 0;
+    while ((model.waiting_count > 0 || u_nc.outstanding.size() > 0 || nc_req_valid) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("ray %0d: block not idle 200 cycles after its last pop", ray));
+    end
+    wait_cycles(gap);
+  endtask
+
+  task automatic run_request_latency();
+    int rays [$];
+    u_nc.delay_min = 1;
+    u_nc.delay_max = 1;
+
+    // every ray of slice 0, and one ray of each line bank in the other slices
+    for (int ray = 0; ray < 64; ray++) begin
+      rays.push_back(ray);
+    end
+    for (int slice = 1; slice < 6; slice++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        rays.push_back(bank_ray(slice, bank, random_range(0, 15)));
+      end
+    end
+
+    // One credit a ray, so that the second push finds the credit in use and takes over the line below.
+    // The deeper line has been back 11 cycles at that push, and the pop of the upper entry finds its line.
+    u_reg.write(ADDR_CREDIT_LIMIT, 1);
+    wait_cycles(20);
+    foreach (rays[i]) begin
+      int ray;
+      int waited;
+      logic [63:0] deeper;
+      logic [63:0] upper;
+      ray = rays[i];
+      deeper = new_entry();
+      push_now(ray, deeper);
+      time_rise(TIMED_FREE_CREDIT, ray, deeper[63:16], last_push[ray]);
+      wait_returned(deeper[63:16], 100);
+      wait_cycles(9);
+
+      upper = new_entry();
+      push_now(ray, upper);
+      time_rise(TIMED_TAKEOVER, ray, upper[63:16], last_push[ray]);
+      wait_returned(upper[63:16], 100);
+
+      expect_hit[ray] = 1;
+      pop_now(ray);
+      time_rise(TIMED_HIT, ray, upper[63:16], last_touch[ray]);
+
+      // The deeper line is requested again once the credit is free. Its pop waits for the return, because a
+      // late delivery takes longer than a pop that finds its line.
+      waited = 0;
+      while (!(addr_requests.exists(deeper[63:16]) && addr_requests[deeper[63:16]] > 1
+               && addr_outstanding[deeper[63:16]] == 0) && waited < 30) begin
+        @(negedge clk);
+        waited++;
+      end
+      pop_now(ray);
+      wait_delivered(ray);
+      wait_idle(ray, i % 2);
+    end
+
+    // demands with prefetch off, on slice 0 and on banks 0 and 2 or 1 and 3 of the other slices
+    for (int slice = 1; slice < 6; slice++) begin
+      int bank;
+      bank = random_range(0, 1);
+      rays.delete(64 + 2 * (slice - 1) + 3 - bank);
+      rays.delete(64 + 2 * (slice - 1) + 1 - bank);
+    end
+    u_reg.write(ADDR_SLICE_ENABLE, 0);
+    wait_cycles(20);
+
+    // the pop 1 to 5 cycles after the push
+    foreach (rays[i]) begin
+      int ray;
+      logic [63:0] entry;
+      ray = rays[i];
+      entry = new_entry();
+      script_push(cycle + 1, ray, entry);
+      script_pop(cycle + 2 + i % 5, ray);
+      run_script();
+      time_rise(TIMED_DEMAND, ray, entry[63:16], last_touch[ray]);
+      wait_delivered(ray);
+      if (model.waiting[ray]) begin
+        fail($sformatf("ray %0d, demand: line not delivered", ray));
+      end
+      wait_idle(ray, i % 2);
+    end
+
+    foreach (timed_name[k]) begin
+      $display("npf_tb: %s: %0d measured, %0d to %0d edges, expected %0d", timed_name[k], timed_count[k],
+               timed_low[k], timed_high[k], timed_expected[k]);
+    end
+  endtask
+
+  // fixed latencies: requests in an idle block, then pops beside a full write buffer in each slice
+  task automatic run_latency();
+    run_request_latency();
+    u_nc.delay_min = 1;
+    u_nc.delay_max = 20;
+    restore_configuration();
+    wait_cycles(20);
+    for (int slice = 0; slice < 6; slice++) begin
+      case_write_buffer_banks(slice);
+    end
+  endtask
