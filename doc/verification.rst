@@ -187,6 +187,17 @@ at about twice its normal length.
        returns the written value and is acknowledged 1 ``reg_clk`` cycle later than the same read in steady operation
        in test mode, and 3 cycles later in functional mode.
      - Resets in scan capture
+   * - ``+test=latency``
+     - C = 1, each ray alone in an idle block with the node cache ready: every ray of slice 0 and one ray of each
+       line bank in the other slices pushes an entry, then a second one over it, and pops both. With prefetch off,
+       the rays of slice 0 and two of each other slice push and pop an entry 1 to 5 cycles apart. Then, in each
+       slice, four pops read banks A, A, B and B in successive cycles while lines of banks A, A, B and a third bank
+       return with them.
+     - Requests rise 11 edges after the push (free credit and takeover) and demands 10 edges after the pop, with no
+       other request offered meanwhile, and the upper entry's pop finds its line. Beside the full write buffer, whose
+       two waiting lines are of banks A and B, the bank-B pops keep the fixed latency, and the waiting lines are
+       found afterwards.
+     - Request latency, write buffer at full
 
 The directed cases run in this order:
 
@@ -231,7 +242,8 @@ The directed cases run in this order:
    * - First push after 150 idle cycles, and a pop and push of an empty ray in one cycle after idle
      - Delivered (R6).
 
-The slice's own sign-off runs the testbench with ``+test=workload`` alone, on the slices inside the top. Full load
+The slice's own sign-off runs the testbench with ``+test=workload`` and ``+test=latency``, on the slices inside
+the top. Full load
 never misses a line, so the workload run ends with directed cases of its own, which reach the slice's pending table,
 demand queue, write buffer and slot lists. They run in this order, with 1,000 cycles as the delivery bound:
 
@@ -385,12 +397,13 @@ capture modes.
 
 Some faults of the RTL change nothing that the specification fixes at the ports, so no port check can show them. An
 enable of the slice clock gate, of a ray's record gate or of the delivery stage's gates that is wider than needed
-costs only power, since the gated registers then load the values they hold; the two assertions above catch this for
-the slice and delivery gates, but the mutant check reads the RTL without assertions. A lane's prefetch offer that is granted a cycle late,
-or dropped when it is not granted at once and read again later, and a lane round-robin pointer that a reset leaves
-alone change only the timing and order of requests. The choice of a free line slot changes only the tag. A takeover test that also counts a held line at the
-candidate's own depth changes nothing, because a held line's depth is never a candidate. A reset lost
-on the register front end's acknowledge sample is repeated by its synchronous clear while the ``clk`` domain is seen
-in reset, before the sample is used. The write buffer never holds waiting lines of two banks at once, because one
-bank is read in a cycle and every other bank writes its line at once, so which of two entries a full buffer writes out
-by force cannot be seen.
+costs only power, since the gated registers then load the values they hold. The two assertions above catch this for
+the slice and delivery gates, but the mutant check reads the RTL without assertions. A lane's prefetch offer that is
+dropped when it is not granted at once, and read again later, changes only the timing and order of requests under
+contention, which the specification leaves free. A lane clock enable that a reset leaves clear still clears a
+pick or an offer, which hold the enable open, but can leave the lane's round-robin pointer where it was, which changes
+only the order of requests. The choice of a free line slot changes only the tag. A takeover test that also counts a held line at the
+candidate's own depth changes nothing, because a held line's depth is never a candidate. A reset lost on the register
+front end's acknowledge sample is repeated by its synchronous clear while the ``clk`` domain is seen in reset, before
+the sample is used, and a property check of the register front end with free inputs from a zero start found its
+outputs unchanged (run record Mutants after the fixed-latency run, section Diagnosis).
