@@ -110,9 +110,9 @@ Checks
 Runs
 ----
 
-Each run is one set of plusargs. Together they took 30.1 seconds in Verilator on the build machine in a bench-only
-sign-off run beside other jobs, and 44.4 seconds in the top's whole sign-off run, where the mutant runs shared the
-machine, most of it in ``cases``, ``workload``, ``regs`` and ``resets_min``. The ``clk`` domain
+Each run is one set of plusargs. The twelve runs took 25.4 and 26.3 seconds together in Verilator (sums of its wall
+times) in two partial sign-off runs of the top on commits 550b4c1 and 87dd4c0, each beside the slice's whole run, most
+of it in ``cases``, ``workload``, ``latency`` and ``regs``. The ``clk`` domain
 simulates at about 1,000 cycles a second while rays are resident in every slice, and at 2,500 with one slice busy.
 A run prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` otherwise. A watchdog ends a run
 at about twice its normal length.
