@@ -1,6 +1,57 @@
 Sign-off report excerpts
 ========================
 
+Slice, whole run on commit 87dd4c0 (slice-r15 layout, rebuilt on a new machine from a clean build folder),
+``signoff run signoff/npf_slice.toml -j 8 --record``, about 3,800 s, beside the top's partial runs below. Slack,
+IR drop and power equal those of the run on commit 118f53e below (setup +3.922 ps, hold +4.196 ps at SS and +3.65 ps
+at FF, IR 0.203%, 9.684 mW), and ``runs/signoff.csv`` did not change. The testbench's runs for the slice are now
+``+test=workload`` and ``+test=latency`` (6.4 s of simulation)::
+
+   PASS  bench        5 of 5 items passed, 969 s
+   PASS  routing      6 of 6 items passed, 1323 s
+   PASS  gatesim      4 of 4 items passed, 1395 s
+   PASS  power        3 of 3 items passed, 1433 s
+   PASS  drc          3 of 3 items passed, 1691 s
+   PASS  ir           2 of 2 items passed, 1736 s
+   PASS  mutants      2 of 2 items passed, 1916 s
+   PASS  constrained  26 of 26 items passed, 3776 s
+   PASS  exceptions   3 of 3 items passed, 3776 s
+   PASS  clocks       15 of 15 items passed, 3776 s
+   PASS  sdc          29 of 29 items passed, 3776 s
+   figures: bench_lines_per_kcycle=1000 bench_pop_to_line_cycles=6 synth_cells=54609 die_area_um2=37638 core_area_um2=37638 cell_area_um2=9767.3 wire_length_um=8.7672e+05 power_mw=9.6844 period_ns=0.833 setup_slack_ns=0.003922 hold_slack_ns=0.00365 timed_endpoints=54963 exceptions=11 excepted_endpoints=32
+   SIGNOFF PASS npf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The earlier checks of that run (lock to equiv) passed as well, all 27 with no note of a miss.
+
+Top, function checks on commit 87dd4c0, ``signoff run signoff/npf.toml --only lock,design,bench,coverage,mutants,gatesim
+-j 5``. The 12 testbench runs took 25.4 s of simulation::
+
+   PASS  bench        16 of 16 items passed, 480 s
+   PASS  coverage     3 of 3 items passed, 553 s
+   PASS  gatesim      24 of 24 items passed, 731 s
+   PASS  mutants      2 of 2 items passed, 1172 s
+   SIGNOFF PARTIAL npf (not signed off): 6 passed; not run: size, equiv, ...
+
+Top, layout checks on commit 87dd4c0, ``--only`` all but ``design``, ``bench``, ``coverage``, ``mutants``,
+``gatesim``, ``drc`` and ``levels``, ``-j 4``. Setup +0.303 ps and hold +11.522 ps (FF), as in the whole run on
+e7ac2f7. ``goals`` was asked for in error and could not read the bench figures that this run did not make::
+
+   PASS  slack        66 of 66 items passed, 453 s
+   PASS  lvs          7 of 7 items passed, 734 s
+   PASS  power        4 of 4 items passed, 777 s
+   PASS  routing      6 of 6 items passed, 882 s
+   PASS  clocks       24 of 24 items passed, 998 s
+   PASS  sdc          30 of 30 items passed, 1000 s
+   PASS  ir           2 of 2 items passed, 1110 s
+   ERROR goals        0 of 2 items passed, 0 s
+   figures: synth_cells=14860 ... power_mw=13.361 period_ns=0.833 setup_slack_ns=0.000303 hold_slack_ns=0.011522 ...
+
+That run found no slice report (the slice's whole run had emptied its folder), and its power (13.361 mW) and IR drop
+(0.540%) leave the slices out (``macro_power_mw`` 0). The top's whole run on e7ac2f7 gave 71.467 mW, which equals
+13.361 mW plus six times the slice report's 9.684 mW, so the top's power figure takes each slice's power from the
+slice's report. That also accounts for the 104 mW of an earlier top run noted below, which read an earlier slice
+report.
+
 Slice, whole run on commit 118f53e (slice-r15 layout), ``signoff run signoff/npf_slice.toml -j 8 --record``, 8,612 s,
 sharing the machine with testbench builds and a 40-minute ``--only exceptions`` run of the top. The testbench files
 were being changed in the working tree while this run read them (the ``test_mode`` run, committed as e7ac2f7); the
