@@ -49,8 +49,8 @@ e7ac2f7. ``goals`` was asked for in error and could not read the bench figures t
 That run found no slice report (the slice's whole run had emptied its folder), and its power (13.361 mW) and IR drop
 (0.540%) leave the slices out (``macro_power_mw`` 0). The top's whole run on e7ac2f7 gave 71.467 mW, which equals
 13.361 mW plus six times the slice report's 9.684 mW, so the top's power figure takes each slice's power from the
-slice's report. That also accounts for the 104 mW of an earlier top run noted below, which read an earlier slice
-report.
+slice's report. The 104 mW of an earlier top run, noted below, would follow from a slice report of about 15 mW; that
+report is lost, so this is not confirmed.
 
 Slice, whole run on commit 118f53e (slice-r15 layout), ``signoff run signoff/npf_slice.toml -j 8 --record``, 8,612 s,
 sharing the machine with testbench builds and a 40-minute ``--only exceptions`` run of the top. The testbench files
