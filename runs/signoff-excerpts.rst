@@ -1,6 +1,31 @@
 Sign-off report excerpts
 ========================
 
+Top, whole run on commit 87dd4c0 (top-r13 layout, rebuilt on a new machine from a clean build folder, and the slice
+report of the slice's whole run below), ``signoff run signoff/npf.toml -j 14 --record``, 2,564 s. Figures equal those
+of the whole run on e7ac2f7: setup +0.303 ps, hold +35.16 ps (SS) and +11.52 ps (FF), IR drop 0.675%, 71.467 mW of
+which 58.106 mW are the six slices. The 12 testbench runs took 24.7 s of simulation. DRC ran the sign-off deck on
+632 of the die's 3,160 windows, as the command draws them::
+
+   PASS  bench        16 of 16 items passed, 468 s
+   PASS  gatesim      24 of 24 items passed, 524 s
+   PASS  power        4 of 4 items passed, 561 s
+   PASS  sdc          30 of 30 items passed, 630 s
+   PASS  coverage     3 of 3 items passed, 641 s
+   PASS  routing      6 of 6 items passed, 729 s
+   PASS  ir           2 of 2 items passed, 892 s
+   PASS  lvs          7 of 7 items passed, 970 s
+   PASS  mutants      2 of 2 items passed, 1446 s
+   PASS  drc          3 of 3 items passed, 2564 s
+           note: the deck ran on 632 of the die's 3160 windows; --seed draws others
+           note: 306362 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_lines_per_kcycle=1000 bench_pop_to_line_cycles=6 synth_cells=14860 die_area_um2=3.1155e+05 core_area_um2=1.9435e+05 cell_area_um2=6192 wire_length_um=1.4618e+06 power_mw=71.467 period_ns=0.833 setup_slack_ns=0.000303 hold_slack_ns=0.011522 timed_endpoints=51024 exceptions=20 excepted_endpoints=742 max_delays_ns=14.166
+   SIGNOFF PASS npf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The earlier checks of that run (lock to clocks) passed as well.
+
 Slice, whole run on commit 87dd4c0 (slice-r15 layout, rebuilt on a new machine from a clean build folder),
 ``signoff run signoff/npf_slice.toml -j 8 --record``, about 3,800 s, beside the top's partial runs below. Slack,
 IR drop and power equal those of the run on commit 118f53e below (setup +3.922 ps, hold +4.196 ps at SS and +3.65 ps
