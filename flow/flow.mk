@@ -5,7 +5,9 @@ OPENROAD ?= openroad
 IMAGE_DIR ?= doc/images
 
 FLOW_LEVELS := npf_slice npf
-SLICE_VIEW_FILES := $(addprefix build/npf_slice/views/,npf_slice.lef npf_slice_slow.lib npf_slice_typical.lib npf_slice_fast.lib)
+VIEW_CORNERS := slow typical fast
+view_files = $(addprefix build/$(1)/views/,$(1).lef $(VIEW_CORNERS:%=$(1)_%.lib))
+SLICE_VIEW_FILES := $(call view_files,npf_slice)
 
 flow_results = build/$(1)/flow/results/asap7/$(1)/base
 flow_logs = build/$(1)/flow/logs/asap7/$(1)/base
@@ -29,10 +31,9 @@ FLOW_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
 FLOW_LEFS_npf = build/npf_slice/views/npf_slice.lef
 
-.PHONY: FORCE $(FLOW_LEVELS:%=place-%) $(FLOW_LEVELS:%=route-%) views-npf_slice $(FLOW_LEVELS:%=check-floorplan-%) \
+.PHONY: FORCE $(FLOW_LEVELS:%=place-%) $(FLOW_LEVELS:%=route-%) $(FLOW_LEVELS:%=views-%) $(FLOW_LEVELS:%=check-floorplan-%) \
   $(FLOW_LEVELS:%=picture-%) $(FLOW_LEVELS:%=report-%)
 $(FLOW_LEVELS:%=place-%): place-%: build/%/placed.odb build/%/placed.def
-views-npf_slice: $(SLICE_VIEW_FILES)
 $(FLOW_LEVELS:%=report-%): report-%: build/%/placed_report.txt
 
 # As for synthesis, the digest is rewritten only when an input's content differs, so a
@@ -82,22 +83,43 @@ build/$(1)/final.$(2): build/$(1)/final.odb
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach suffix,def gds v spef,$(eval $(call final_file,$(level),$(suffix)))))
 
-# slice views for the top, from the final layout and its extracted parasitics
+# abstract and timing views of each routed level, the slice's for the top and the top's for
+# the level above it
 # One corner a session, with TIMING_VIEW=1 so that the constraints carry no driving cells.
-build/npf_slice/views/views.digest: build/npf_slice/final.digest FORCE
-	@mkdir -p $(@D)
-	@{ cat build/npf_slice/final.digest; sha256sum $(sort flow/write_views.tcl flow/abstract_pins.py); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+define level_views
+views-$(1): $(call view_files,$(1))
 
-$(SLICE_VIEW_FILES) &: build/npf_slice/final.odb build/npf_slice/views/views.digest
-	rm -f $(SLICE_VIEW_FILES)
-	for corner in slow typical fast; do \
-	  $(call flow_make,npf_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner TIMING_VIEW=1 > build/npf_slice/flow/views_$$corner.log 2>&1 \
-	    || { tail -30 build/npf_slice/flow/views_$$corner.log; exit 1; }; \
+build/$(1)/views/views.digest: build/$(1)/final.digest FORCE
+	@mkdir -p $$(@D)
+	@{ cat build/$(1)/final.digest; sha256sum $$(sort flow/write_views.tcl flow/abstract_pins.py); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call view_files,$(1)) &: build/$(1)/final.odb build/$(1)/views/views.digest
+	rm -f $(call view_files,$(1))
+	for corner in $(VIEW_CORNERS); do \
+	  $$(call flow_make,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
+	    CORNERS=$$$$corner TIMING_VIEW=1 > build/$(1)/flow/views_$$$$corner.log 2>&1 \
+	    || { tail -30 build/$(1)/flow/views_$$$$corner.log; exit 1; }; \
 	done
-	cp $(addprefix $(call flow_results,npf_slice)/,$(notdir $(filter %.lib,$(SLICE_VIEW_FILES)))) build/npf_slice/views/
-	python3 flow/abstract_pins.py $(call flow_results,npf_slice)/npf_slice_abstract.lef build/npf_slice/views/npf_slice.lef
+	cp $$(addprefix $$(call flow_results,$(1))/,$$(notdir $$(filter %.lib,$(call view_files,$(1))))) build/$(1)/views/
+	python3 flow/abstract_pins.py $$(call flow_results,$(1))/$(1)_abstract.lef build/$(1)/views/$(1).lef
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_views,$(level))))
+
+# constraints of each mode, written out against the final netlist
+# The mode's SDC is read as sign-off reads it and written back with every helper, variable and
+# reference pin resolved, so that the hand-off SDC stands alone.
+SDC_MODES := func shift capture
+define mode_sdc
+build/$(1)/views/$(1)_$(2).sdc: build/$(1)/final.odb build/$(1)/final.spef flow/write_sdc.tcl $$(FLOW_CONSTRAINTS_$(1))
+	@mkdir -p $$(@D)
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=sdc_$(2) CORNERS='slow fast' \
+	  FINAL_ODB=$$(CURDIR)/build/$(1)/final.odb FINAL_SPEF=$$(CURDIR)/build/$(1)/final.spef \
+	  MODE_SDC=$$(CURDIR)/constraints/$(1)_$(2).sdc OUT_SDC=$$(CURDIR)/$$@.new > build/$(1)/flow/sdc_$(2).log 2>&1 \
+	  || { tail -20 build/$(1)/flow/sdc_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach mode,$(SDC_MODES),$(eval $(call mode_sdc,$(level),$(mode)))))
 
 # checks and pictures of the final layouts, reports of the placed levels
 $(FLOW_LEVELS:%=check-floorplan-%): check-floorplan-%: build/%/final.def

@@ -23,6 +23,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLICE_VIEWS)/npf_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/npf_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/npf_slice_fast.lib
+# typical, for the block's own timing view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/npf_slice_typical.lib
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/npf_slice/final.gds
 
