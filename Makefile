@@ -9,7 +9,7 @@ include tools/checks.mk
 include tools/eqcheck.mk
 include tools/power.mk
 
-.PHONY: all model bench shares ci clean bumps signoff
+.PHONY: all model bench shares ci clean bumps signoff handoff handoff-views report-inputs-bad
 
 all: synth
 
@@ -29,10 +29,51 @@ ci:
 # every level from RTL to GDS, the sign-off command on each, one at a time, then the own checks
 SIGNOFF_CHECKS = route-check-npf_slice route-check-npf check-floorplan-npf_slice check-floorplan-npf flat-timing \
   scan-shift-npf_slice scan-shift-npf xcheck eqcheck-npf_slice eqcheck-npf power-checks
+# Every step runs even when an earlier one fails, and the target fails if any did.
 signoff: route-npf_slice views-npf_slice route-npf
-	-signoff run signoff/npf_slice.toml --out build/signoff/npf_slice
-	-signoff run signoff/npf.toml --out build/signoff/npf
-	$(MAKE) -k $(SIGNOFF_CHECKS)
+	status=0; \
+	signoff run signoff/npf_slice.toml --out build/signoff/npf_slice || status=1; \
+	signoff run signoff/npf.toml --out build/signoff/npf || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
+
+# hand-off views of both levels with the power and sign-off results, after make signoff
+# Each level gets its routed database (ODB and DEF), GDS, netlist, SPEF, abstract, timing
+# views at the three corners and the constraints of each mode.
+HANDOFF_DIR = build/handoff
+HANDOFF_LEVEL_FILES = $(foreach level,$(LEVELS),$(addprefix build/$(level)/,$(FINAL_FILES)) \
+  $(call view_files,$(level)) $(SDC_MODES:%=build/$(level)/views/$(level)_%.sdc))
+handoff-views: $(HANDOFF_LEVEL_FILES)
+
+handoff: handoff-views
+	for level in $(LEVELS); do python3 scripts/report_inputs.py build/signoff/$$level/report.json || exit 1; done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/power $(HANDOFF_DIR)/signoff
+	$(MAKE) --no-print-directory power-ratios > $(HANDOFF_DIR)/power/ratios.txt
+	$(MAKE) --no-print-directory power-sram-ir > $(HANDOFF_DIR)/power/sram.txt
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  for suffix in odb def gds v spef; do cp build/$$level/final.$$suffix $(HANDOFF_DIR)/$$level/$$level.$$suffix; done; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/$$level/views/$${level}_*.sdc \
+	    $(HANDOFF_DIR)/$$level/; \
+	  cp build/signoff/$$level/report.json $(HANDOFF_DIR)/signoff/$$level.json; \
+	  for rail in VDD VSS; do cp build/signoff/$$level/ir/$$rail.log $(HANDOFF_DIR)/signoff/$${level}_ir_$$rail.log; done; \
+	done
+	for run in $(POWER_RUNS); do \
+	  cp $(POWER_DIR)/$$run/power.log $(HANDOFF_DIR)/power/$${run}_power.log; \
+	  cp $(POWER_DIR)/$$run/sram.tsv $(HANDOFF_DIR)/power/$${run}_sram.tsv; \
+	done
+	cp $(POWER_DIR)/sram_power.tsv $(POWER_DIR)/sram_macro_mw.toml $(HANDOFF_DIR)/power/
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+
+# the report check on a slice report whose DEF digest no longer matches
+ZERO_DIGEST = 0000000000000000000000000000000000000000000000000000000000000000
+report-inputs-bad:
+	mkdir -p build/checks/bad
+	sed -E 's#("build/npf_slice/final.def": ")[0-9a-f]{64}#\1$(ZERO_DIGEST)#' build/signoff/npf_slice/report.json \
+	  > build/checks/bad/report.json
+	python3 scripts/report_inputs.py build/checks/bad/report.json
 
 # supply feed points of the bump array for sign-off's IR check, generated and committed
 bumps: scripts/bump_sources.py flow/npf/grid.tcl flow/outline.tcl

@@ -94,6 +94,7 @@ for level in npf_slice npf; do
   step "equivalence $level" make eqcheck-$level
   step "scan shift $level" make scan-shift-$level
 done
+step "hand-off views and constraints" make handoff-views
 step "flat timing" listed flat_timing make flat-timing
 step "power ratios and SRAM enables" make power-checks
 
