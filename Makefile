@@ -49,8 +49,8 @@ handoff: handoff-views
 	for level in $(LEVELS); do python3 scripts/report_inputs.py build/signoff/$$level/report.json || exit 1; done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/power $(HANDOFF_DIR)/signoff
-	$(MAKE) --no-print-directory power-ratios > $(HANDOFF_DIR)/power/ratios.txt
-	$(MAKE) --no-print-directory power-sram-ir > $(HANDOFF_DIR)/power/sram.txt
+	$(MAKE) -s --no-print-directory power-ratios > $(HANDOFF_DIR)/power/ratios.txt
+	$(MAKE) -s --no-print-directory power-sram-ir > $(HANDOFF_DIR)/power/sram.txt
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  for suffix in odb def gds v spef; do cp build/$$level/final.$$suffix $(HANDOFF_DIR)/$$level/$$level.$$suffix; done; \

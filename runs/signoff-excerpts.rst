@@ -1,6 +1,29 @@
 Sign-off report excerpts
 ========================
 
+Top, whole run on commit 23b15fb (top-r13 layout rebuilt on 7cb3247, whose DEF, netlist and SPEF are byte-identical
+to the build below; its GDS differs only in the write time that it carries), ``signoff run signoff/npf.toml -j 14
+--record``, 2,721 s. The run was repeated because the hand-off refuses a report whose input files have changed. Every
+figure, and ``runs/signoff.csv``, is unchanged: setup +0.303 ps, hold +35.16 ps (SS) and +11.52 ps (FF), IR drop
+0.675%, 71.467 mW. The 12 testbench runs took 25.3 s of simulation. The mutant draw and its survivors are those of
+the run below. The control draw's survivors are 91 and 92 (a ray record's clock enable held open, power only) and 93
+(another free line slot chosen, which changes only the tag); the verification plan's section What is not checked here
+names both kinds::
+
+   PASS  mutants      2 of 2 items passed, 1538 s
+           note: survivor 91 (control): rtl/slice/npf_slice_rays.sv:186: u_slice_3.u_lines.buffer_valid[1] stuck at 1 ...
+           note: survivor 92 (control): rtl/slice/npf_slice_rays.sv:305: u_slice_0.u_rays.g_ray[32].buffer_here stuck at 1 ...
+           note: survivor 93 (control): rtl/slice/npf_slice_pkg.sv:31: 'any[2 * i] || any[2 * i + 1]' inverted ...
+   PASS  drc          3 of 3 items passed, 2721 s
+           note: the deck ran on 632 of the die's 3160 windows; --seed draws others
+           note: 306362 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_lines_per_kcycle=1000 bench_pop_to_line_cycles=6 synth_cells=14860 die_area_um2=3.1155e+05 core_area_um2=1.9435e+05 cell_area_um2=6192 wire_length_um=1.4618e+06 power_mw=71.467 period_ns=0.833 setup_slack_ns=0.000303 hold_slack_ns=0.011522 timed_endpoints=51024 exceptions=20 excepted_endpoints=742 max_delays_ns=14.166
+   SIGNOFF PASS npf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The 27 earlier checks of that run (lock to lvs) passed as well.
+
 Top, whole run on commit 87dd4c0 (top-r13 layout, rebuilt on a new machine from a clean build folder, and the slice
 report of the slice's whole run below), ``signoff run signoff/npf.toml -j 14 --record``, 2,564 s. Figures equal those
 of the whole run on e7ac2f7: setup +0.303 ps, hold +35.16 ps (SS) and +11.52 ps (FF), IR drop 0.675%, 71.467 mW of
