@@ -22,7 +22,7 @@ names both kinds::
    figures: bench_lines_per_kcycle=1000 bench_pop_to_line_cycles=6 synth_cells=14860 die_area_um2=3.1155e+05 core_area_um2=1.9435e+05 cell_area_um2=6192 wire_length_um=1.4618e+06 power_mw=71.467 period_ns=0.833 setup_slack_ns=0.000303 hold_slack_ns=0.011522 timed_endpoints=51024 exceptions=20 excepted_endpoints=742 max_delays_ns=14.166
    SIGNOFF PASS npf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The 27 earlier checks of that run (lock to lvs) passed as well.
+The 25 earlier checks of that run (lock to lvs) passed as well.
 
 Top, whole run on commit 87dd4c0 (top-r13 layout, rebuilt on a new machine from a clean build folder, and the slice
 report of the slice's whole run below), ``signoff run signoff/npf.toml -j 14 --record``, 2,564 s. Figures equal those
