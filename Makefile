@@ -30,10 +30,12 @@ ci:
 SIGNOFF_CHECKS = route-check-npf_slice route-check-npf check-floorplan-npf_slice check-floorplan-npf flat-timing \
   scan-shift-npf_slice scan-shift-npf xcheck eqcheck-npf_slice eqcheck-npf power-checks
 # Every step runs even when an earlier one fails, and the target fails if any did.
+# The job count is pinned, because a whole run at every core can exhaust the memory.
+SIGNOFF_JOBS ?= 10
 signoff: route-npf_slice views-npf_slice route-npf
 	status=0; \
-	signoff run signoff/npf_slice.toml --out build/signoff/npf_slice || status=1; \
-	signoff run signoff/npf.toml --out build/signoff/npf || status=1; \
+	signoff run signoff/npf_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/npf_slice || status=1; \
+	signoff run signoff/npf.toml -j $(SIGNOFF_JOBS) --out build/signoff/npf || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
