@@ -42,7 +42,8 @@ and signed off with. They are not needed to place the top.
      - digest of every file above
 
 The hand-off refuses a sign-off report whose input files have changed since its run, so the report always belongs to
-the layout beside it.
+the layout beside it (``make report-inputs-bad`` shows the refusal on a report whose DEF digest was altered). The GDS
+carries the time at which it was written, so a rebuilt level needs its sign-off run again before the hand-off.
 
 Pins and routing
 ----------------
