@@ -1,6 +1,46 @@
 Sign-off report excerpts
 ========================
 
+``make signoff`` as one call on commit c9b6cb5, on the build folder of the runs below (every layout stage up to
+date, so nothing was rebuilt), 04:19 to 06:52 UTC on one machine, exit status 0. It ran the slice's whole sign-off
+run, the top's whole run and then the project's own checks, each at 10 jobs where it takes a count. Both runs ended in
+SIGNOFF PASS with the figures of the runs below, and their ``record`` check found every main figure within 2% of
+``runs/signoff.csv``::
+
+   PASS  sdc          29 of 29 items passed, 4575 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS npf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+   PASS  mutants      2 of 2 items passed, 2274 s
+   PASS  drc          3 of 3 items passed, 4033 s
+           note: the deck ran on 632 of the die's 3160 windows; --seed draws others
+           note: 306362 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS npf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks that followed, in the order of the target::
+
+   PASS setup: worst setup slack 1.2 ps at the slow corner          (route-check-npf_slice)
+   PASS hold: worst hold slack 5.2 ps at the fast corner
+   PASS setup: worst setup slack 3.3 ps at the slow corner          (route-check-npf)
+   PASS hold: worst hold slack 13.6 ps at the fast corner
+   check_floorplan npf_slice: pass
+   check_floorplan npf: pass
+   corner     setup ps  setup tns    hold ps   hold tns             (flat-timing)
+   slow            1.2        0.0       23.0        0.0
+   fast          168.5        0.0       13.6        0.0
+   scan shift npf: 56 of 56 chains pass
+   xcheck npf: 710 clk cycles checked after reset, 0 unknown outputs, 1 requests, 1 line delivered
+   Verdict: EQUIVALENT (exit 0)                                     (eqcheck-npf_slice, eqcheck-npf)
+   idle      ... 8.587  0.103   0.15 pass                           (power-ratios)
+   one_slice ... 22.292  0.268   0.40 pass
+   power ratios: pass
+   sram enables: pass
+   sram power: pass
+
+``make handoff`` then passed its report check on both reports and collected 41 files into ``build/handoff``.
+
 Top, whole run on commit 23b15fb (top-r13 layout rebuilt on 7cb3247, whose DEF, netlist and SPEF are byte-identical
 to the build below; its GDS differs only in the write time that it carries), ``signoff run signoff/npf.toml -j 14
 --record``, 2,721 s. The run was repeated because the hand-off refuses a report whose input files have changed. Every
