@@ -3,14 +3,14 @@
 EQCHECK ?= eqcheck
 EQCHECK_LEVELS := npf_slice npf
 
-.PHONY: $(EQCHECK_LEVELS:%=eqcheck-%) eqcheck-bad
+.PHONY: $(EQCHECK_LEVELS:%=equivalence-%) equivalence-bad
 
 # the last netlist of the layout flow, placed.v for a check of the placed level
 EQCHECK_NETLIST_npf_slice ?= build/npf_slice/final.v
 EQCHECK_NETLIST_npf ?= build/npf/final.v
 
-eqcheck-npf_slice: $(EQCHECK_NETLIST_npf_slice)
-eqcheck-npf: $(EQCHECK_NETLIST_npf)
+equivalence-npf_slice: $(EQCHECK_NETLIST_npf_slice)
+equivalence-npf: $(EQCHECK_NETLIST_npf)
 
 # netlists of the router's databases
 ROUTER_WRITE_VERILOG = ODB_FILE=$(1) VERILOG_FILE=$(2) $(ROUTER) -no_init -exit $(FLOW_HOME)/scripts/write_verilog.tcl
@@ -61,12 +61,12 @@ cd $$(realpath $(3)) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; statu
   grep Verdict eqcheck.out || tail eqcheck.out; exit $$status; }
 endef
 
-$(EQCHECK_LEVELS:%=eqcheck-%): eqcheck-%:
+$(EQCHECK_LEVELS:%=equivalence-%): equivalence-%:
 	$(call eqcheck_run,$*,$(EQCHECK_NETLIST_$*),build/$*/eq)
 
 # bad input, which fails: the top's netlist with its first AND2 turned into an OR2
-eqcheck-bad: $(EQCHECK_NETLIST_npf)
-	mkdir -p build/eqcheck-bad
-	sed -f tests/cases/eqcheck_and_to_or.sed $< > build/eqcheck-bad/npf.v
-	! diff $< build/eqcheck-bad/npf.v
-	$(call eqcheck_run,npf,build/eqcheck-bad/npf.v,build/eqcheck-bad/eq)
+equivalence-bad: $(EQCHECK_NETLIST_npf)
+	mkdir -p build/equivalence-bad
+	sed -f tests/cases/netlist_and_to_or.sed $< > build/equivalence-bad/npf.v
+	! diff $< build/equivalence-bad/npf.v
+	$(call eqcheck_run,npf,build/equivalence-bad/npf.v,build/equivalence-bad/eq)
