@@ -3,11 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 LEVELS := npf_slice npf
 
-include tools/tools.mk
+include tools/rules.mk
 -include flow/flow.mk
-include tools/checks.mk
-include tools/eqcheck.mk
-include tools/power.mk
 
 .PHONY: all model bench shares ci clean bumps signoff handoff handoff-views report-inputs-bad
 
@@ -28,7 +25,7 @@ ci:
 
 # every level from RTL to GDS, the sign-off command on each, one at a time, then the own checks
 SIGNOFF_CHECKS = route-check-npf_slice route-check-npf check-floorplan-npf_slice check-floorplan-npf flat-timing \
-  scan-shift-npf_slice scan-shift-npf xcheck eqcheck-npf_slice eqcheck-npf power-checks
+  scan-shift-npf_slice scan-shift-npf xcheck equivalence-npf_slice equivalence-npf power-checks
 # Every step runs even when an earlier one fails, and the target fails if any did.
 # The job count is pinned, because a whole run at every core can exhaust the memory.
 SIGNOFF_JOBS ?= 10

@@ -32,7 +32,7 @@ The own checks that followed, in the order of the target::
    fast          168.5        0.0       13.6        0.0
    scan shift npf: 56 of 56 chains pass
    xcheck npf: 710 clk cycles checked after reset, 0 unknown outputs, 1 requests, 1 line delivered
-   Verdict: EQUIVALENT (exit 0)                                     (eqcheck-npf_slice, eqcheck-npf)
+   equivalence: both final netlists equal to the RTL, exit 0       (equivalence-npf_slice, -npf)
    idle      ... 8.587  0.103   0.15 pass                           (power-ratios)
    one_slice ... 22.292  0.268   0.40 pass
    power ratios: pass

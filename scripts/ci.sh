@@ -91,7 +91,7 @@ for level in npf_slice npf; do
   step "floorplan check $level" listed ${level}_floorplan make check-floorplan-$level
   step "route check $level" listed ${level}_route make route-check-$level
   step "final netlist shares $level" python3 scripts/netlist_shares.py build/$level/final.v --top $level
-  step "equivalence $level" make eqcheck-$level
+  step "equivalence $level" make equivalence-$level
   step "scan shift $level" make scan-shift-$level
 done
 step "hand-off views and constraints" make handoff-views
