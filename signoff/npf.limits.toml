@@ -68,3 +68,8 @@ min = 990
 [[goal]]
 figure = "bench_max_pop_to_line_cycles"
 max = 8
+
+# outline frozen with the RTL: 789.264 x 394.740 um, 2:1, from the slices at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 311560

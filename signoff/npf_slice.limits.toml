@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline frozen with the RTL: 255.312 x 147.420 um, from 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37640
