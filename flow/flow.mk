@@ -59,7 +59,7 @@ $(FLOW_LEVELS:%=build/%/placed.def): build/%/placed.def: build/%/placed.odb
 # clock tree, routing and the final layout
 # The stages after placement restart from the tree when only their own hooks change; the
 # placed stage's results stay in the work folder.
-FLOW_ROUTE_INPUTS = flow/cts_post.tcl flow/eco.tcl
+FLOW_ROUTE_INPUTS = flow/cts_post.tcl flow/eco.tcl flow/gds_fixed_time.py
 FINAL_FILES = final.odb final.def final.gds final.v final.spef
 $(FLOW_LEVELS:%=route-%): route-%: $(addprefix build/%/,$(FINAL_FILES))
 
@@ -67,11 +67,14 @@ $(FLOW_LEVELS:%=build/%/final.digest): build/%/final.digest: build/%/placed.dige
 	@{ cat build/$*/placed.digest; sha256sum $(FLOW_ROUTE_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The stream carries the time it was written, so every library and structure time is set to
+# zero: the same database then gives the same GDS.
 $(FLOW_LEVELS:%=build/%/final.odb): build/%/final.odb: build/%/final.digest build/%/placed.odb
 	rm -f $(addprefix build/$*/,$(FINAL_FILES))
 	rm -f $(call flow_results,$*)/[456]_* $(call flow_logs,$*)/[456]_*
 	$(call flow_make,$*) finish > build/$*/flow/finish.log 2>&1 || { tail -30 build/$*/flow/finish.log; exit 1; }
-	for suffix in def gds v spef odb; do cp $(call flow_results,$*)/6_final.$$suffix build/$*/final.$$suffix; done
+	for suffix in def v spef odb; do cp $(call flow_results,$*)/6_final.$$suffix build/$*/final.$$suffix; done
+	python3 flow/gds_fixed_time.py $(call flow_results,$*)/6_final.gds build/$*/final.gds
 
 # The top's layout takes in the slice's.
 build/npf/final.odb: build/npf_slice/final.gds
@@ -82,6 +85,18 @@ build/$(1)/final.$(2): build/$(1)/final.odb
 	@test -f $$@
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach suffix,def gds v spef,$(eval $(call final_file,$(level),$(suffix)))))
+
+# a second stream of each final database, which must equal the first byte for byte
+.PHONY: $(FLOW_LEVELS:%=gds-repeat-%)
+$(FLOW_LEVELS:%=gds-repeat-%): gds-repeat-%:
+	@test -f build/$*/final.gds || { echo "build/$*/final.gds is missing (make route-$*)"; exit 1; }
+	rm -rf build/$*/gds_repeat
+	mkdir -p build/$*/gds_repeat
+	$(call flow_make,$*) do-gds-merged GDS_MERGED_FILE=$(CURDIR)/build/$*/gds_repeat/merged.gds \
+	  > build/$*/gds_repeat/merge.log 2>&1 || { tail build/$*/gds_repeat/merge.log; exit 1; }
+	python3 flow/gds_fixed_time.py build/$*/gds_repeat/merged.gds build/$*/gds_repeat/final.gds
+	cmp build/$*/gds_repeat/final.gds build/$*/final.gds
+	@echo "gds repeat $*: identical to build/$*/final.gds"
 
 # abstract and timing views of each routed level, the slice's for the top and the top's for
 # the level above it
