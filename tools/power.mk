@@ -10,8 +10,8 @@ POWER_FINAL_FILES := build/npf/final.v build/npf/final.spef build/npf_slice/fina
 POWER_FILES = $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_SLICE_NETLIST) $(POWER_SLICE_SPEF)
 POWER_LABEL = $(if $(filter-out $(POWER_FINAL_FILES),$(POWER_FILES)),development run on $(POWER_FILES),final layouts)
 
-.PHONY: power-checks power-ratios power-sram-enables power-sram-ir power-placed-top \
-  power-ratios-bad power-sram-enables-bad power-sram-ir-bad
+.PHONY: power-checks power-ratios power-sram-enables power-sram-ir power-ir power-placed-top \
+  power-ratios-bad power-sram-enables-bad power-sram-ir-bad power-ir-bad
 .NOTPARALLEL: power-checks power-ratios power-sram-enables power-sram-ir power-ratios-bad
 
 power-checks: power-ratios power-sram-enables power-sram-ir
@@ -111,6 +111,55 @@ power-sram-ir: $(POWER_DIR)/workload/sram.tsv
 	@echo "$(POWER_LABEL)"
 	python3 scripts/sram_power.py $< --instances $(POWER_DIR)/sram_power.tsv --toml $(POWER_DIR)/sram_macro_mw.toml
 
+# static IR drop of each rail at both levels, every run at 1.0 and 1.25 times its power
+# Each level, run and rail is a process of its own on one thread (about 0.6 GB each), so
+# make -j runs them side by side.
+IR_DIR = $(POWER_DIR)/ir
+IR_LEVELS := npf npf_slice
+IR_RAILS := VDD VSS
+IR_SCALES := 1.0 1.25
+IR_SUPPLY_V := 0.7
+IR_FEED_UM := 0.4
+IR_LOGS = $(foreach run,$(POWER_RUNS),$(foreach level,$(IR_LEVELS),$(IR_RAILS:%=$(IR_DIR)/$(run)/$(level).%.log)))
+
+$(IR_DIR)/layout.digest: FORCE
+	@for level in $(IR_LEVELS); do test -f build/$$level/final.odb \
+	  || { echo "build/$$level/final.odb is missing (make route-npf_slice route-npf)"; exit 1; }; done
+	@mkdir -p $(@D)
+	@{ $(ROUTER) -version; sha256sum $(IR_LEVELS:%=build/%/final.odb) scripts/power_ir.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(IR_RAILS:%=$(IR_DIR)/npf.%.feed) &: signoff/npf_bumps.toml scripts/ir_feed.py
+	@mkdir -p $(@D)
+	python3 scripts/ir_feed.py $< $(foreach rail,$(IR_RAILS),--rail $(rail) $(IR_DIR)/npf.$(rail).feed)
+
+$(POWER_RUNS:%=$(IR_DIR)/%/loads.json): $(IR_DIR)/%/loads.json: $(POWER_DIR)/%/power.json $(POWER_DIR)/%/sram.tsv \
+    scripts/ir_loads.py scripts/sram_power.py scripts/sram_enables.py scripts/power_sums.py scripts/power_activity.py
+	@mkdir -p $(@D)
+	python3 scripts/ir_loads.py --run $* --json $(POWER_DIR)/$*/power.json --report-log $(POWER_DIR)/$*/power.log \
+	  --sram $(POWER_DIR)/$*/sram.tsv --sim-log $(POWER_DIR)/$*/sim.log --netlist $(POWER_TOP_NETLIST) \
+	  --netlist $(POWER_SLICE_NETLIST) --top npf --out $(@D)
+
+# $(call ir_solve,LEVEL,RAIL,POWER TABLE,OUTPUT PREFIX): the top is fed at its bumps, a slice at its pins
+ir_solve = IR_DB=build/$(1)/final.odb IR_NET=$(2) IR_POWER=$(3) IR_VOLTAGE=$(IR_SUPPLY_V) IR_SCALES="$(IR_SCALES)" \
+  IR_OUT=$(4) $(if $(filter npf,$(1)),IR_FEED=$(IR_DIR)/npf.$(2).feed IR_FEED_SIZE=$(IR_FEED_UM)) \
+  /usr/bin/time -o $(4).time -f "ir process: %e s wall, %M kB peak" \
+  $(ROUTER) -no_init -threads 1 -exit scripts/power_ir.tcl > $(4).log.new 2>&1 \
+  && cat $(4).time >> $(4).log.new && rm $(4).time && mv $(4).log.new $(4).log || { tail -20 $(4).log.new; exit 1; }
+
+define ir_solve_rule
+$(POWER_RUNS:%=$(IR_DIR)/%/$(1).$(2).log): $(IR_DIR)/%/$(1).$(2).log: $(IR_DIR)/%/loads.json $(IR_DIR)/layout.digest \
+    $(if $(filter npf,$(1)),$(IR_DIR)/npf.$(2).feed)
+	@echo "ir solve: $$(@D) $(1) $(2)"
+	@$$(call ir_solve,$(1),$(2),$$(@D)/$(1).power.tsv,$$(@D)/$(1).$(2))
+endef
+$(foreach level,$(IR_LEVELS),$(foreach rail,$(IR_RAILS),$(eval $(call ir_solve_rule,$(level),$(rail)))))
+
+power-ir: $(IR_LOGS)
+	@echo "$(POWER_LABEL)"
+	python3 scripts/ir_summary.py --dir $(IR_DIR) $(POWER_RUNS:%=--run %) --supply $(IR_SUPPLY_V) \
+	  $(foreach level,$(IR_LEVELS),--signoff $(level)=build/signoff/$(level)/report.json) --out $(IR_DIR)/summary.txt
+
 # bad inputs, which fail
 # The slice's own clock gate and the ray records' gates held open: its idle run is set
 # against the full load of the good netlist.
@@ -146,3 +195,9 @@ power-sram-ir-bad:
 	$(call power_case,workload)
 	python3 scripts/sram_power.py $(POWER_BAD_DIR)/case_workload/sram.tsv \
 	  --instances $(POWER_BAD_DIR)/case_workload/sram_power.tsv --toml $(POWER_BAD_DIR)/case_workload/sram_macro_mw.toml
+
+# the busiest slice's full-load table cut short by its last instance, which the solve refuses
+power-ir-bad: $(IR_DIR)/workload/loads.json $(IR_DIR)/layout.digest
+	@mkdir -p $(POWER_BAD_DIR)/ir
+	sed '$$d' $(IR_DIR)/workload/npf_slice.power.tsv > $(POWER_BAD_DIR)/ir/npf_slice.power.tsv
+	$(call ir_solve,npf_slice,VDD,$(POWER_BAD_DIR)/ir/npf_slice.power.tsv,$(POWER_BAD_DIR)/ir/npf_slice.VDD)
