@@ -25,20 +25,24 @@ ci:
 
 # every level from RTL to GDS, the sign-off command on each, one at a time, then the own checks
 SIGNOFF_CHECKS = route-check-npf_slice route-check-npf check-floorplan-npf_slice check-floorplan-npf flat-timing \
-  scan-shift-npf_slice scan-shift-npf xcheck equivalence-npf_slice equivalence-npf power-checks
+  scan-shift-npf_slice scan-shift-npf xcheck equivalence-npf_slice equivalence-npf power-checks \
+  gds-repeat-npf_slice gds-repeat-npf
 # Every step runs even when an earlier one fails, and the target fails if any did.
 # The job count is pinned, because a whole run at every core can exhaust the memory.
+# The IR solves of the three workloads are single-threaded, so six run side by side.
 SIGNOFF_JOBS ?= 10
 signoff: route-npf_slice views-npf_slice route-npf
 	status=0; \
 	signoff run signoff/npf_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/npf_slice || status=1; \
 	signoff run signoff/npf.toml -j $(SIGNOFF_JOBS) --out build/signoff/npf || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) -j 6 power-ir || status=1; \
 	exit $$status
 
-# hand-off views of both levels with the power and sign-off results, after make signoff
+# hand-off of both levels with the power, IR and sign-off results, after make signoff
 # Each level gets its routed database (ODB and DEF), GDS, netlist, SPEF, abstract, timing
-# views at the three corners and the constraints of each mode.
+# views at the three corners, the constraints of each mode, its sign-off report and IR
+# results; power/ holds the three workload runs of the whole block.
 HANDOFF_DIR = build/handoff
 HANDOFF_LEVEL_FILES = $(foreach level,$(LEVELS),$(addprefix build/$(level)/,$(FINAL_FILES)) \
   $(call view_files,$(level)) $(SDC_MODES:%=build/$(level)/views/$(level)_%.sdc))
@@ -47,23 +51,30 @@ handoff-views: $(HANDOFF_LEVEL_FILES)
 handoff: handoff-views
 	for level in $(LEVELS); do python3 scripts/report_inputs.py build/signoff/$$level/report.json || exit 1; done
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/power $(HANDOFF_DIR)/signoff
+	mkdir -p $(HANDOFF_DIR)/power
 	$(MAKE) -s --no-print-directory power-ratios > $(HANDOFF_DIR)/power/ratios.txt
 	$(MAKE) -s --no-print-directory power-sram-ir > $(HANDOFF_DIR)/power/sram.txt
+	$(MAKE) -s --no-print-directory -j 6 power-ir > $(HANDOFF_DIR)/power/ir_summary.txt
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  for suffix in odb def gds v spef; do cp build/$$level/final.$$suffix $(HANDOFF_DIR)/$$level/$$level.$$suffix; done; \
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/$$level/views/$${level}_*.sdc \
 	    $(HANDOFF_DIR)/$$level/; \
-	  cp build/signoff/$$level/report.json $(HANDOFF_DIR)/signoff/$$level.json; \
-	  for rail in VDD VSS; do cp build/signoff/$$level/ir/$$rail.log $(HANDOFF_DIR)/signoff/$${level}_ir_$$rail.log; done; \
+	  cp build/signoff/$$level/report.json $(HANDOFF_DIR)/$$level/$${level}_signoff.json; \
+	  for rail in VDD VSS; do \
+	    cp build/signoff/$$level/ir/$$rail.log $(HANDOFF_DIR)/$$level/$${level}_signoff_ir_$$rail.log; \
+	  done; \
+	  for run in $(POWER_RUNS); do for rail in VDD VSS; do \
+	    cp $(IR_DIR)/$$run/$$level.$$rail.log $(HANDOFF_DIR)/$$level/$${level}_ir_$${run}_$$rail.log; \
+	  done; done; \
 	done
 	for run in $(POWER_RUNS); do \
 	  cp $(POWER_DIR)/$$run/power.log $(HANDOFF_DIR)/power/$${run}_power.log; \
 	  cp $(POWER_DIR)/$$run/sram.tsv $(HANDOFF_DIR)/power/$${run}_sram.tsv; \
 	done
 	cp $(POWER_DIR)/sram_power.tsv $(POWER_DIR)/sram_macro_mw.toml $(HANDOFF_DIR)/power/
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cp signoff/npf_bumps.toml $(HANDOFF_DIR)/npf/
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
 
 # the report check on a slice report whose DEF digest no longer matches

@@ -121,7 +121,8 @@ Top budgets
      - 4000
 
 Each budget is the delay outside the block, for inputs and outputs alike, and the least delay is 0. The west, east
-and register port figures and the shift figure are the specification's (Brownsea-NPF requirements, section Targets).
+and register port figures are the specification's (Brownsea-NPF design plan, section Budgets), and the shift figure
+is 40% of the 10 ns shift period.
 Outside shift the scan ports carry no test data, and they keep the share of the period that they have in shift (40%).
 Chain 55 runs through the ``reg_clk`` domain.
 

@@ -263,6 +263,9 @@ Budgets
    * - setup at SS, every mode
      - 0 ps slack or better, with scan flops, clock gates, OCV and uncertainty
      - sign-off slack, flat timing script
+   * - port delay outside the block
+     - west (node cache) 330 ps, east (traversal unit) 375 ps, register port 2.5 ns, in func and capture
+     - sign-off port budgets, from the constraints of each mode
    * - pop taken to line out, no contention
      - at most 8 cycles, planned 6
      - testbench, ``FIGURE pop_to_line_cycles``
@@ -272,6 +275,9 @@ Budgets
    * - static IR drop at full-load power
      - 0.6% in a slice, 1.8% at the top
      - sign-off ``ir`` at each level
+   * - static IR drop of each workload at 1.25 times its power
+     - 3% per rail, slice and top together
+     - workload IR script (estimate, typical SRAM views)
    * - standard-cell power
      - idle at most 15% and one slice at most 40% of full load, at TT on the routed netlist
      - power script

@@ -12,6 +12,55 @@ PORTS = {"fakeram7_64x256": ["rw"], "fakeregfile_128x64": ["read", "write"]}
 DISABLED_SHARE = 0.05
 
 
+def port_rate(instance, rows, window, failures):
+    best = None
+    for row in rows:
+        cycles = row["cycles"]
+        if cycles <= 0:
+            failures.append(f"{instance}: window of {cycles} cycles")
+            return None
+        # A window around the cell power window is counted over the latter's cycles, an upper
+        # bound of the rate inside it, since accesses outside it cannot be told apart.
+        if window and row["start_ps"] <= window[0] and row["end_ps"] >= window[1] and window[2] < cycles:
+            cycles = window[2]
+            rate = min(1.0, (row["reads"] + row["writes"]) / cycles)
+        else:
+            rate = (row["reads"] + row["writes"]) / cycles
+        if rate > 1.0:
+            failures.append(f"{instance} {row['port']}: {rate:.3f} accesses a cycle, more than one")
+        if row["enable_unknown_ps"]:
+            failures.append(f"{instance} {row['port']}: enable unknown for {row['enable_unknown_ps']} ps")
+        if best is None or rate > best[4]:
+            best = (row["port"], row["reads"], row["writes"], cycles, rate)
+    return best
+
+
+# each port at its highest access rate over the table's windows
+def macro_power(rows, window=None, full_load=True):
+    macros = {}
+    for row in rows:
+        macros.setdefault((row["instance"], row["macro"]), {}).setdefault(row["port"], []).append(row)
+
+    failures = []
+    figures = []
+    for (instance, macro), ports in sorted(macros.items()):
+        if macro not in FULL_RATE_MW:
+            failures.append(f"{instance}: no power figure for {macro}")
+            continue
+        if sorted(ports) != sorted(PORTS[macro]):
+            failures.append(f"{instance}: ports {', '.join(sorted(ports))}, expected {', '.join(PORTS[macro])}")
+            continue
+        share = FULL_RATE_MW[macro] / len(ports)
+        rates = [port_rate(instance, ports[port], window, failures) for port in PORTS[macro]]
+        if None in rates:
+            continue
+        for port, _, _, _, rate in rates:
+            if full_load and rate == 0.0:
+                failures.append(f"{instance} {port}: no access at full load")
+        power = sum(share * (rate + DISABLED_SHARE * (1.0 - rate)) for *_, rate in rates)
+        figures.append((instance, macro, rates, power))
+    return figures, failures
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("table", help="activity table of the full-load run")
@@ -31,38 +80,7 @@ def main():
               file=sys.stderr)
         return 1
 
-    macros = {}
-    for row in rows:
-        macros.setdefault((row["instance"], row["macro"]), {})[row["port"]] = row
-
-    failures = []
-    figures = []
-    for (instance, macro), ports in sorted(macros.items()):
-        if macro not in FULL_RATE_MW:
-            failures.append(f"{instance}: no power figure for {macro}")
-            continue
-        if sorted(ports) != sorted(PORTS[macro]):
-            failures.append(f"{instance}: ports {', '.join(sorted(ports))}, expected {', '.join(PORTS[macro])}")
-            continue
-        share = FULL_RATE_MW[macro] / len(ports)
-        power = 0.0
-        rates = []
-        for port in PORTS[macro]:
-            row = ports[port]
-            if row["cycles"] <= 0:
-                failures.append(f"{instance}: window of {row['cycles']} cycles")
-                break
-            rate = (row["reads"] + row["writes"]) / row["cycles"]
-            if rate > 1.0:
-                failures.append(f"{instance} {port}: {rate:.3f} accesses a cycle, more than one")
-            if rate == 0.0:
-                failures.append(f"{instance} {port}: no access at full load")
-            if row["enable_unknown_ps"]:
-                failures.append(f"{instance} {port}: enable unknown for {row['enable_unknown_ps']} ps")
-            rates.append((port, row["reads"], row["writes"], row["cycles"], rate))
-            power += share * (rate + DISABLED_SHARE * (1.0 - rate))
-        else:
-            figures.append((instance, macro, rates, power))
+    figures, failures = macro_power(rows)
 
     if failures:
         for failure in failures:
