@@ -220,10 +220,12 @@ Power grid
 ~~~~~~~~~~
 
 The top's rows have M1 and M2 rails and M5 and M6 straps as in the slice. M7 straps
-(0.544 um, pairs every 10.8 um) run over the whole block and join each slice's M6 pins
-through a macro grid, with V6 cuts at least 45 nm apart. M8 and M9 straps (1.6 um) run in
-VDD and VSS pairs 8 um apart under each row and column of the 50 um bump array, so that a
-bump's pad lands on the strap of its own net wherever it falls in the checkerboard.
+(0.544 um, pairs every 5.4 um) run over the whole block and join each slice's M6 pins
+through a macro grid, with V6 cuts at least 45 nm apart. M8 and M9 straps (1.92 um, under
+the deck's 2 um limit) run in VDD and VSS pairs 8 um apart under each row and column of the
+50 um bump array, so that a bump's pad lands on the strap of its own net wherever it falls in
+the checkerboard. The M7 pitch and the M8 and M9 widths were set by the static drop at
+full-load power, which peaks at the delivery stage on the east edge (runs/top-r14.rst).
 
 Placement results
 -----------------

@@ -8,14 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 straps run in VDD and VSS pairs under each row and column of the 50 um bump
 # array, 8 um apart centre to centre, so that a bump's pad lands on the strap of its own
 # net whichever it is in the checkerboard.
+# At full-load power the drop peaked at the delivery stage on the east edge, most of it in
+# M7, so M7 pairs stand every 5.4 um and M8 and M9 are 1.92 um wide (the deck's limit is 2 um).
 define_pdn_grid -name block -voltage_domains CORE -pins M9
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 6.4 -pitch 50.0 -offset 20.2
-add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 6.4 -pitch 50.0 -offset 20.2
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid block -layer M8 -width 1.92 -spacing 6.08 -pitch 50.0 -offset 20.2
+add_pdn_stripe -grid block -layer M9 -width 1.92 -spacing 6.08 -pitch 50.0 -offset 20.2
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}
