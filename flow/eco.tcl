@@ -19,6 +19,11 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 3
+# A level whose sign-off extraction reads slower than this one sets a setup margin.
+set setup_margin 0
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 3 -setup_margin $setup_margin
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
