@@ -19,11 +19,12 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# A level whose sign-off extraction reads slower than this one sets a setup margin.
-set setup_margin 0
+# A level whose sign-off extraction reads slower than this one sets a setup margin, and
+# gets the repair's further rounds to reach it.
+set margin_options {}
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
-  set setup_margin $::env(ECO_SETUP_MARGIN)
+  set margin_options [list -setup_margin $::env(ECO_SETUP_MARGIN) -more_rounds -all_gains]
 }
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 3 -setup_margin $setup_margin
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 3 {*}$margin_options
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
