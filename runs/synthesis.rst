@@ -46,3 +46,55 @@ Netlist shares (``scripts/netlist_shares.py``, synthesized netlists of commit 5d
    * - ``npf``
      - 0.1%
      - 95.6% of 6,293
+
+Cells of the final layouts
+--------------------------
+
+The plan estimated about 45,000 placed cells a slice and 30,000 at the top, 300,000 for the block. The closure run
+(commit 96952ec, slice-r15 and top-r16) places 79,766 cells in each slice and 49,762 at the top, 528,358 for the block
+with its six slices, not counting 4,443 and 6,327 tap cells, fill, decap and the macros. ``scripts/cell_counts.py``
+sorts each final DEF by origin, from the synthesized netlist's instance names and the names that the layout flow
+gives to the cells it adds::
+
+   python3 scripts/cell_counts.py build/LEVEL/final.def --synth build/LEVEL/synth.v --macro MACRO
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - ``npf_slice``
+     - ``npf``
+   * - synthesized logic and registers
+     - 51,431
+     - 14,708
+   * - logic remapped by timing repair
+     - 2,904
+     - 279
+   * - hold buffers
+     - 13,588
+     - 15,580
+   * - timing repair and slew buffers
+     - 9,472
+     - 17,195
+   * - port buffers
+     - 1,220
+     - 1,346
+   * - clock tree
+     - 891
+     - 605
+   * - tie cells
+     - 260
+     - 49
+   * - placed cells (sign-off ``placed_cells``)
+     - 79,766
+     - 49,762
+
+Scan adds no cells of its own: every scanned flip-flop is swapped for the kit's scan flip-flop, which holds the
+multiplexer, and the few flip-flops with an asynchronous clear (the synchronizers) stay out of the chains.
+
+The slice's synthesized logic alone (54,609 cells) is already above the estimate, because the per-ray line records,
+prefetch view and 512-bit line registers do not shrink with the lanes (section above). Layout then adds 45%: 13,588
+hold buffers for the fast corner, of which 3,603 end on a scan flip-flop's scan input alone (traced through the
+buffer chains of ``final.v``; the rest were not sorted further), and 9,472 timing repair buffers. The top synthesizes to half its estimate, but
+its 512-bit buses cross the 789 um spine, and buffering them for slew and timing (7,631 ``load_slew`` buffers among
+the 17,195) and hold repair at the east ingress and the merge more than triple it.
