@@ -34,3 +34,6 @@ top-r11-fence100,npf,global route (inclusive fence 100 um),,,,354% at (92.3 53.6
 top-r11-fence16,npf,global route (request cluster fenced 16 um),,,,195% at (13.7 226.9),,311554.1,
 top-r12,npf,GDS (repair reads constraints on extracted parasitics),7.8,0.0,12.7,,0,311554.1,
 top-r13,npf,GDS (clk outputs aimed at the block's mean clock arrival),3.3,0.0,13.6,,0,311554.1,
+top-r14,npf,GDS (M7 pairs every 5.4 um; M8 and M9 1.92 um),0.8,0.0,12.2,,0,311554.1,
+top-r15,npf,GDS (routed repair aims at 30 ps; sign-off -2.2 ps),18.8,0.0,3.6,,0,311554.1,
+top-r16,npf,GDS (routed repair aims at 45 ps with further rounds),18.5,0.0,3.3,,0,311554.1,
