@@ -60,7 +60,7 @@ if {![info exists test_ports_free]} {
   # slices' views take their own scan enable trees as setup at their pins (up to 360 ps
   # over a cycle in the first try), so the top leaves it untimed and repair only sizes its
   # buffers.
-  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+  set_input_delay {*}[port_reference clk] 0 [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
   # scan ports
   # Their setup is shift mode's, with 4 ns outside; their hold stays, for repair.

@@ -24,6 +24,6 @@ source $constraints/npf_test.sdc
 source $constraints/npf_crossings.sdc
 
 # reset and test controls
-set outside [at_mean_arrival clk]
+set outside [port_reference clk]
 set_input_delay {*}$outside -max $test_budget [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode}]

@@ -7,13 +7,13 @@ for {set chain 0} {$chain < 55} {incr chain} {
   lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
 
-set outside [at_mean_arrival clk]
+set outside [port_reference clk]
 set_input_delay {*}$outside -max $test_budget $clk_scan_inputs
 set_input_delay {*}$outside -min 0 $clk_scan_inputs
 set_output_delay {*}$outside -max $test_budget $clk_scan_outputs
 set_output_delay {*}$outside -min 0 $clk_scan_outputs
 
-set outside [at_mean_arrival reg_clk]
+set outside [port_reference reg_clk]
 set_input_delay {*}$outside -max $reg_test_budget [get_ports {scan_in[55]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[55]}]
 set_output_delay {*}$outside -max $reg_test_budget [get_ports {scan_out[55]}]

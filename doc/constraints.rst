@@ -64,10 +64,19 @@ environment variable ``CONSTRAINTS_DIR`` must name ``constraints/``.
 
 The layout flow of each level reads a fourth file, ``npf_layout.sdc`` or ``npf_slice_layout.sdc``. It is the func mode
 with ``scan_en`` left free, so that the scan enable gets a buffer tree and the shift paths get hold repair, while the
-sign-off modes hold the port again. At the top it also adds 65 ps to the output delay of the ``clk`` outputs. The
-top's own registers are clocked after the slices' registers, so the mean clock arrival over every register of the
-block, which flat timing takes, lies 64.5 ps before the top's own mean (top-r12), and the layout closes the outputs
-against the earlier reference.
+sign-off modes hold the port again. At the top it also carries two aims for flat timing. The top's own registers are
+clocked after the slices' registers, so the mean clock arrival over every register of the block, which flat timing
+takes, lies before the top's own reference (64.5 ps at SS on top-r12, 19.4 ps at SS and 1 ps at FF on top-r16). The
+layout therefore adds 65 ps to the output delay of the ``clk`` outputs and sets the minimum input delay of the ``clk``
+inputs to -15 ps. The routing check reads the same file with ``LAYOUT_AIMS=0``, which leaves both aims out, so that it
+judges the budgets below.
+
+Sign-off times one corner a session and takes as the reference of the port budgets the register nearest that corner's
+mean arrival. The layout flow loads the slow and the fast corner together, where the register nearest the mean of both
+is another one, and the clock reconvergence credit between it and a launching register can differ by tens of
+picoseconds (68 ps for the request buffer on top-r16). The layout file therefore sets ``port_reference_corner`` to the
+slow corner, and ``port_reference`` in ``npf_clocks.sdc`` then takes the register nearest the slow corner's mean, as
+sign-off does at SS. Without that setting it is the sign-off helper's choice.
 
 Margins
 -------

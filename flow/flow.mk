@@ -157,9 +157,10 @@ $(FLOW_LEVELS:%=build/%/placed_report.txt): build/%/placed_report.txt: build/%/p
 	@grep '^placed:\|^worst slack\|^tns' $@
 
 # timing of each final layout at one corner a session, and the routing check
+# It judges the budgets without the layout's aims for flat timing (constraints/npf_layout.sdc).
 define final_timing
 build/$(1)/final_$(2).log: build/$(1)/final.odb build/$(1)/final.spef flow/final_timing.tcl $(FLOW_CONSTRAINTS_$(1))
-	$$(call flow_make,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=final_$(2) CORNERS=$(2) \
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=final_$(2) CORNERS=$(2) LAYOUT_AIMS=0 \
 	  FINAL_ODB=$$(CURDIR)/build/$(1)/final.odb FINAL_SPEF=$$(CURDIR)/build/$(1)/final.spef > $$@.new 2>&1 \
 	  || { tail -20 $$@.new; exit 1; }
 	mv $$@.new $$@

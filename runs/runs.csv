@@ -37,3 +37,4 @@ top-r13,npf,GDS (clk outputs aimed at the block's mean clock arrival),3.3,0.0,13
 top-r14,npf,GDS (M7 pairs every 5.4 um; M8 and M9 1.92 um),0.8,0.0,12.2,,0,311554.1,
 top-r15,npf,GDS (routed repair aims at 30 ps; sign-off -2.2 ps),18.8,0.0,3.6,,0,311554.1,
 top-r16,npf,GDS (routed repair aims at 45 ps with further rounds),18.5,0.0,3.3,,0,311554.1,
+top-r17,npf,GDS (port reference of the slow corner; aims for flat timing on outputs and input hold),3.6,0.0,13.4,,0,311554.1,

@@ -70,8 +70,9 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/../eco.tcl
 # Sign-off's extraction reads the spine's long lines up to 27 ps slower than the flow's
 # (top-r14: -26.7 ps at sign-off where the flow read +0.8 ps), so the routed repair aims at
-# 45 ps of setup slack. It stops near +19 ps, held by the east output ports, and the lines
-# into the merge then keep their margin at sign-off too (runs/top-r14.rst).
+# 45 ps of setup slack. On top-r17 it stops near +4 ps, held by the east inputs, whose setup
+# at SS meets their hold aim at FF (constraints/npf_layout.sdc), and the lines into the
+# merge keep +11 ps or more (runs/top-r17.rst).
 export ECO_SETUP_MARGIN = 45
 
 # routing: M7 alone over the slices, M8 and M9 for the grid
