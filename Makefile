@@ -31,10 +31,12 @@ SIGNOFF_CHECKS = route-check-npf_slice route-check-npf check-floorplan-npf_slice
 # The job count is pinned, because a whole run at every core can exhaust the memory.
 # The IR solves of the three workloads are single-threaded, so six run side by side.
 SIGNOFF_JOBS ?= 10
+# SIGNOFF_OPTIONS=--release makes each level's run a release run.
+SIGNOFF_OPTIONS ?=
 signoff: route-npf_slice views-npf_slice route-npf
 	status=0; \
-	signoff run signoff/npf_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/npf_slice || status=1; \
-	signoff run signoff/npf.toml -j $(SIGNOFF_JOBS) --out build/signoff/npf || status=1; \
+	signoff run signoff/npf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/npf_slice || status=1; \
+	signoff run signoff/npf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/npf || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) -j 6 power-ir || status=1; \
 	exit $$status
