@@ -52,10 +52,33 @@ M5.S.5, V0.S.1, LIG.LISD.S.7, M4.S.3, M4.S.4, GATE.S.1, GATE.ACTIVE.S.4, V1.S.4 
 Top
 ---
 
-Draws 2 and 3 of the top first ran on top-r13 and were stopped when the grid changed (top-r14), and again on top-r14
-when its routed repair changed (top-r16). They ran on top-r16 from the scratch build whose GDS equals the closure
-run's byte for byte, at 3 jobs each and at a lower priority than the closure run.
+Draws 2 and 3 of the top first ran on top-r13, top-r14 and top-r16 and were stopped each time the layout changed, or
+beside a whole run, which cost that run its memory (runs/signoff-closure.rst). On top-r17 they ran alone, at 5 jobs
+each, on a scratch build whose GDS equals the closure run's byte for byte (SHA-256 ``d5c0522902688731...``).
 
-Neither draw finished. Both were stopped at 14:18 UTC with about 370 of 632 windows each done, and the draws report
-nothing until they end, so the top has no result from further draws. Running two draws beside a whole run also cost
-the top's whole run its memory (runs/signoff-closure.rst): the draws must run alone.
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result
+     - Windows
+     - Stock markers
+     - Stock rules
+     - Time
+   * - ``--seed 2``
+     - pass, 0 judged markers
+     - 632 of 3,160
+     - 370,464
+     - 16
+     - 6,055 s at 5 jobs
+   * - ``--seed 3``
+     - pass, 0 judged markers
+     - 632 of 3,160
+     - 371,804
+     - 17
+     - 5,910 s at 5 jobs
+
+Both draws also found every wire, via, pin and cell of the database in the GDS. Their stock markers lie in the via
+rules against the metal above (V2, V4, V5, V6 and V7, about 90% of them), M4.S.5, M1.S.2, LIG.S.4-5, M5.S.5,
+LIG.LISD.S.7, V0.S.1, M4.S.3, M4.S.4, V1.S.4, LIG.SDT.S.8 and GATE.ACTIVE.S.4, and in draw 3 GATE.S.1 as well, all
+of them rules that the stock blocks break too.

@@ -51,7 +51,7 @@ Cells of the final layouts
 --------------------------
 
 The plan estimated about 45,000 placed cells a slice and 30,000 at the top, 300,000 for the block. The closure run
-(commit 96952ec, slice-r15 and top-r16) places 79,766 cells in each slice and 49,762 at the top, 528,358 for the block
+(commit 535cf1d, slice-r15 and top-r17) places 79,766 cells in each slice and 54,344 at the top, 532,940 for the block
 with its six slices, not counting 4,443 and 6,327 tap cells, fill, decap and the macros. ``scripts/cell_counts.py``
 sorts each final DEF by origin, from the synthesized netlist's instance names and the names that the layout flow
 gives to the cells it adds::
@@ -66,28 +66,28 @@ gives to the cells it adds::
      - ``npf``
    * - synthesized logic and registers
      - 51,431
-     - 14,708
+     - 14,556
    * - logic remapped by timing repair
      - 2,904
-     - 279
+     - 517
    * - hold buffers
      - 13,588
-     - 15,580
+     - 15,910
    * - timing repair and slew buffers
      - 9,472
-     - 17,195
+     - 21,436
    * - port buffers
      - 1,220
-     - 1,346
+     - 1,272
    * - clock tree
      - 891
-     - 605
+     - 604
    * - tie cells
      - 260
      - 49
    * - placed cells (sign-off ``placed_cells``)
      - 79,766
-     - 49,762
+     - 54,344
 
 Scan adds no cells of its own: every scanned flip-flop is swapped for the kit's scan flip-flop, which holds the
 multiplexer, and the few flip-flops with an asynchronous clear (the synchronizers) stay out of the chains.
@@ -96,5 +96,6 @@ The slice's synthesized logic alone (54,609 cells) is already above the estimate
 prefetch view and 512-bit line registers do not shrink with the lanes (section above). Layout then adds 45%: 13,588
 hold buffers for the fast corner, of which 3,603 end on a scan flip-flop's scan input alone (traced through the
 buffer chains of ``final.v``; the rest were not sorted further), and 9,472 timing repair buffers. The top synthesizes to half its estimate, but
-its 512-bit buses cross the 789 um spine, and buffering them for slew and timing (7,631 ``load_slew`` buffers among
-the 17,195) and hold repair at the east ingress and the merge more than triple it.
+its 512-bit buses cross the 789 um spine, and buffering them for slew and timing (21,436) and hold repair at the east
+ingress and the merge more than triple it. top-r16 had 49,762 cells; top-r17's routed repair added about 4,000 timing
+repair buffers, since it now sees the west outputs against sign-off's reference register (runs/top-r17.rst).
