@@ -1,28 +1,23 @@
 Closure run from an empty build folder
 ======================================
 
-``make signoff`` ran once on a clean clone of commit 96952ec, with ``build/`` linked to an empty folder, so that both
-levels were built from the RTL to GDS by ``make`` alone and the slice's report fed the top's ``levels`` check::
+``make signoff`` ran on a clean clone of commit 535cf1d, with ``build/`` linked to an empty folder, so that both
+levels were built from the RTL to GDS by ``make`` alone and the slice's report fed the top's ``levels`` check. Each
+level's sign-off run was a release run, which allows nothing open::
 
    git clone REPOSITORY clean && cd clean
    mkdir EMPTY && ln -s EMPTY build
-   make signoff
+   make signoff SIGNOFF_OPTIONS=--release
 
-It started at 10:22 UTC. Synthesis, placement and routing of both levels and the slice's views took 10 minutes, and
-the slice's whole run about 65 minutes (its clock checks alone 3,730 s). The top's whole run was ended by the kernel
-for lack of memory (``Out of memory: Killed process ... (python3) ... anon-rss:11618892kB``) after 762 s, because two
-further DRC draws of the top ran beside it (runs/drc-seeds.rst). ``make signoff`` went on with the own checks and was
-stopped by hand at 14:18 UTC, before the power checks and the repeated GDS streams, to land the session's work. It
-did not end, so it gave no exit status.
-
-Two earlier tries on commits d7140ab and 91101d8 were stopped by hand when the top's whole run read negative setup
-slack (-26.7 ps and -2.2 ps, runs/top-r14.rst); their slice runs had passed.
+It started at 16:01 UTC. Synthesis, placement and routing of both levels and the slice's views took 16 minutes,
+while the top's two further DRC draws ran beside them (runs/drc-seeds.rst). The slice's release run took 6,480 s
+(its clock and constraint audits are single-threaded) and the top's 4,546 s, one after the other. The own checks and the workload IR solves followed, and the call ended at 19:32 UTC with exit status 0, after
+3 h 31 min (peak resident memory 19.2 GB).
 
 Layouts
 -------
 
-SHA-256 of each level's final files, against the layouts of the previous sign-off (slice-r15 and top-r13, build of
-commit fab6a9b):
+SHA-256 of each level's final files:
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +27,7 @@ commit fab6a9b):
      - Before
    * - ``npf_slice/final.def``
      - ``7a0f31df7cda887040d541eea341758694b3013bb91ede60e5b92c50f50165e1``
-     - identical
+     - identical (slice-r15)
    * - ``npf_slice/final.v``
      - ``406335b8bd7c5dbf4533ad374130611709b2201b2b6029636673ff983ddedf13``
      - identical
@@ -40,71 +35,105 @@ commit fab6a9b):
      - ``5037cf16f264553b3058ce9325b34a478fff4cd8b743c4d085170ce484a1628d``
      - identical
    * - ``npf/final.def``
-     - ``7376c0f84441c1d5a3d3b483fc2d4c4385a98d07d4396a4bdab48d2613384d05``
-     - ``9c580e6b757b751d274ddf2c36908fe85e7038565ff22b36bfb3aee83d8afc98``
+     - ``ef833cf5f74bb72c62478ab0abba5d7bbf4eeec9520ed423ca9bb477a8ebb5e8``
+     - top-r17, identical
    * - ``npf/final.v``
-     - ``96275ed44e56e0e85ea7d0c21a06b48c5a4bccb915241d7fbbd9543507fd82cb``
-     - ``caadff059baafc729992e978ccf71dcb36c5484cb4e2474211d132c7744ca131``
+     - ``29e6b1dd4eb06e7dc1846988493dec65836503bf6b8e496460f415802c644a9e``
+     - identical
    * - ``npf/final.spef``
-     - ``93699ca6c59e691c3f3b0a9164b5d67e2c49585bbd2b1a24887f8d4e2e4fe43d``
-     - ``4252a7bf4f50c611b3e395c1657b9489f20fc6caabd56c7816185485299f81d9``
+     - ``c02dd6e391d89323ac5be69af02ab8de2bf6e3ad3fd52ec02bacf8e77d846990``
+     - identical
+   * - ``npf/final.gds``
+     - ``d5c052290268873185f9017248f123a9ab931d98076219eb1ea6f524eefe7d12``
+     - identical
 
-The slice is slice-r15 again, byte for byte, in each of the three clean builds of this session. The top differs
-because it is a new layout, top-r16: the grid gained M7 straps and wider M8 and M9 straps for the workload IR drop,
-and the routed repair aims at a setup margin (runs/top-r14.rst). top-r16 built in a scratch folder first, and the
-closure run gave the same DEF, netlist, SPEF and GDS byte for byte.
-
-The GDS is now written with its library and structure times cleared. ``make gds-repeat-LEVEL`` streams each final
-database a second time and compares. It did not run in this call, which was stopped before it. Before the change, the same check failed at byte 11 (the library's
-write time) on both levels. The slice's GDS of this run equals the previous build's slice GDS once that file's times
-are cleared.
+The slice is slice-r15 again, byte for byte, as in every clean build since commit fab6a9b. The top is top-r17
+(runs/top-r17.rst), the same bytes as its scratch build and the main build.
 
 Sign-off
 --------
 
-Slice, whole run::
+Slice, release run::
 
-   PASS  slack        66 of 66 items passed, 318 s
-   PASS  ir           2 of 2 items passed, 1538 s
-   PASS  clocks       15 of 15 items passed, 3730 s
+   PASS  clocks       15 of 15 items passed, 6473 s
+   PASS  sdc          29 of 29 items passed, 6480 s
    PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS npf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its figures equal those of the previous whole runs of slice-r15: setup +3.922 ps, hold +4.196 ps (SS) and +3.65 ps
-(FF), IR drop 0.203%, die 37,638 um2 against the goal of at most 37,640 um2.
+Figures: setup +3.922 ps, hold +3.65 ps, IR drop 0.203% (VDD) and 0.177% (VSS), 9.68 mW, mutants 26 of 30 and 17 of
+20, coverage 100% of lines and branches, die 37,638 um2.
 
-Top, whole run, ended by the kernel; the checks that had passed::
+Top, release run::
 
-   PASS  lock, size, structure, placement, design, crossings, equiv, grid, parasitics, electrical,
-         slack (66 of 66), corners, bench, macros, rtl, power, coverage
-   /bin/bash: line 6: 21034 Killed                  signoff run signoff/npf.toml -j 10 --out build/signoff/npf
+   PASS  drc          3 of 3 items passed, 4546 s
+           note: the deck ran on 632 of the die's 3160 windows; --seed draws others
+           note: 365206 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS npf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's slack, read alone on the scratch build of the same layout (``--only slack``): setup +18.564 ps, hold
-+3.569 ps.
+Figures: setup +4.343 ps (``tu_push_entry[54]`` into ``u_east_ingress``), hold +25.3 ps (SS) and +13.67 ps (FF), IR
+drop 0.521% (VDD) and 0.499% (VSS), 72.08 mW, mutants 26 of 30 and 17 of 20, coverage 99.8% of lines and 99.7% of
+branches, die 311,554 um2. Both reports carry ``release: true``.
 
 Own checks
 ----------
 
-::
+Every own check passed, in the order of the target::
 
-   PASS setup: worst setup slack 1.2 ps at the slow corner                (route-check-npf_slice)
+   PASS setup: worst setup slack 1.2 ps at the slow corner          (route-check-npf_slice)
+   PASS hold: worst hold slack 9.3 ps at the slow corner
    PASS hold: worst hold slack 5.2 ps at the fast corner
-   FAIL setup: worst setup slack -20.7 ps at the slow corner              (route-check-npf)
-   PASS hold: worst hold slack 2.7 ps at the fast corner
+   PASS setup: worst setup slack 3.6 ps at the slow corner          (route-check-npf)
+   PASS hold: worst hold slack 23.3 ps at the slow corner
+   PASS hold: worst hold slack 13.4 ps at the fast corner
    check_floorplan npf_slice: pass
    check_floorplan npf: pass
-   corner     setup ps  setup tns    hold ps   hold tns                   (flat-timing)
-   slow            1.2        0.0      -12.6      -24.9
-   fast          197.5        0.0        1.6        0.0
+   corner     setup ps  setup tns    hold ps   hold tns             (flat-timing)
+   slow            1.2        0.0        9.7        0.0
+   fast          173.3        0.0       13.4        0.0
    scan shift npf_slice: 8 of 8 chains pass
    scan shift npf: 56 of 56 chains pass
    xcheck npf: 710 clk cycles checked after reset, 0 unknown outputs, 1 requests, 1 line delivered
-   equivalence: both final netlists equal to the RTL, exit 0              (equivalence-npf_slice, -npf)
+   equivalence: both final netlists equal to the RTL, exit 0       (equivalence-npf_slice, -npf)
+   run        ... cells mW  ratio target result                     (power-ratios)
+   idle       ...    8.843  0.105   0.15 pass
+   one_slice  ...   23.137  0.274   0.40 pass
+   power ratios: pass
+   sram enables: pass
+   sram power: pass
+   gds repeat npf_slice: identical to build/npf_slice/final.gds
+   gds repeat npf: identical to build/npf/final.gds
+   run        rail  top % slice %  sum % limit  at 1.25 times the run's power   (power-ir)
+   workload   VDD   1.912   0.416  2.328   3.0  pass
+   workload   VSS   1.698   0.353  2.051   3.0  pass
+   idle       VDD   0.622   0.343  0.964   3.0  pass
+   idle       VSS   0.509   0.319  0.828   3.0  pass
+   one_slice  VDD   0.741   0.416  1.157   3.0  pass
+   one_slice  VSS   0.634   0.353  0.987   3.0  pass
+   workload ir: pass
 
-The two misses stand in ``signoff/pending``. The flow's own timing of the routed top reads -20.7 ps of setup where the
-routed repair ended at +18.5 ps and sign-off's slack check at +18.6 ps, so the final timing step and the repair read
-the layout differently; flat timing finds -12.6 ps of hold at SS that neither level shows alone. Neither was traced in
-this session. The power checks, the workload IR check and the repeated GDS streams did not run in this call. On the
-scratch build of the same top layout the power ratios passed (idle 10.0%, one slice 26.9%) and the workload IR check
-gave 2.29% (VDD) and 2.05% (VSS) for both levels at 1.25 times full load (runs/top-r14.rst); its summary could not be
-written there, since it needs both sign-off reports, and it failed for that reason as it must.
+Full load is 84.53 mW of standard cells at TT. At full load and 1.0 times its power the top drops 1.530% (VDD)
+against its 1.8% share and the slice 0.333% against 0.6%. Sign-off's ``ir`` reads 0.521% and 0.203%, because it
+takes the mean power of its whole workload run, not the full-load window. The IR figures are estimates, since the
+SRAM views are typical only and their power is the plan's figure. The final netlists' shares, from
+``scripts/netlist_shares.py`` on this build, are SLVT 20.7% (slice) and 31.8% (top) against 32%, and flip-flops
+behind clock gates 96.0% and 95.5% against 92%. The top's SLVT share has 0.2 points left. It was 22.7% on top-r16, and
+top-r17's routed repair added about 4,000 buffers.
+
+``make handoff`` then ran on the same build. Its report check passed on both release reports and it collected 54
+files into ``build/handoff``, with ``SHA256SUMS`` over them (exit status 0).
+
+Earlier calls
+-------------
+
+A call on commit 96952ec (top-r16), at 10:22 UTC on 24 December, rebuilt slice-r15 and top-r16 byte for byte. The
+slice's whole run gave SIGNOFF PASS. The top's whole run was ended by the kernel for lack of memory
+(``Out of memory: Killed process ... (python3) ... anon-rss:11618892kB``) after 762 s, because two further DRC draws of
+the top ran beside it. The own checks then failed twice on top-r16: the routing check read -20.7 ps of setup at SS
+and flat timing -12.6 ps of hold at SS. runs/top-r17.rst traces both to the port budgets' reference register and
+gives the fix. Two earlier tries on commits d7140ab and 91101d8 were stopped by hand when the top's whole run read negative setup
+slack (-26.7 ps and -2.2 ps, runs/top-r14.rst); their slice runs had passed.
+
