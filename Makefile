@@ -26,7 +26,7 @@ ci:
 # every level from RTL to GDS, the sign-off command on each, one at a time, then the own checks
 SIGNOFF_CHECKS = route-check-npf_slice route-check-npf check-floorplan-npf_slice check-floorplan-npf flat-timing \
   scan-shift-npf_slice scan-shift-npf xcheck equivalence-npf_slice equivalence-npf power-checks \
-  gds-repeat-npf_slice gds-repeat-npf
+  gds-repeat-npf_slice gds-repeat-npf clock-arrival
 # Every step runs even when an earlier one fails, and the target fails if any did.
 # The job count is pinned, because a whole run at every core can exhaust the memory.
 # The IR solves of the three workloads are single-threaded, so six run side by side.

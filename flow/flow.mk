@@ -187,3 +187,41 @@ $(FLAT_DIR)/flat_%.log: $(FLAT_INPUTS) flow/flat_timing.tcl constraints/npf_func
 	  FLAT_SLICE_NETLIST=$(CURDIR)/build/npf_slice/final.v FLAT_SLICE_SPEF=$(CURDIR)/build/npf_slice/final.spef \
 	  FLAT_SDC=$(CURDIR)/constraints/npf_func.sdc > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
+
+# clk arrival at the registers: the slice alone from its own pin, and flat across the hierarchy
+CLOCK_DIR = build/clock
+CLOCK_LOGS = $(foreach level,npf_slice npf flat,$(foreach corner,slow fast,$(CLOCK_DIR)/clock_$(level)_$(corner).log))
+.PHONY: clock-arrival clock-arrival-bad
+clock-arrival: $(CLOCK_LOGS)
+	python3 scripts/clock_summary.py $^
+
+define clock_level
+$(CLOCK_DIR)/clock_$(1)_%.log: build/$(1)/final.odb build/$(1)/final.spef flow/clock_arrival.tcl $(FLOW_CONSTRAINTS_$(1))
+	@mkdir -p $$(@D)
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/clock_arrival.tcl RUN_LOG_NAME_STEM=clock_$$* CORNERS=$$* \
+	  CLOCK_LEVEL=$(1) CLOCK_CORNER=$$* CLOCK_ODB=$$(CURDIR)/build/$(1)/final.odb \
+	  CLOCK_SPEF=$$(CURDIR)/build/$(1)/final.spef CLOCK_SDC=$$(CURDIR)/constraints/$(1)_func.sdc \
+	  > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call clock_level,$(level))))
+
+# $(call clock_flat,CORNER,SLICE NETLIST,LOG)
+clock_flat = $(call flow_make,npf) run RUN_SCRIPT=$(CURDIR)/flow/clock_arrival.tcl RUN_LOG_NAME_STEM=clock_flat_$(1) \
+  CORNERS=$(1) CLOCK_LEVEL=flat CLOCK_CORNER=$(1) CLOCK_TOP_NETLIST=$(CURDIR)/build/npf/final.v \
+  CLOCK_TOP_SPEF=$(CURDIR)/build/npf/final.spef CLOCK_SLICE_NETLIST=$(CURDIR)/$(2) \
+  CLOCK_SLICE_SPEF=$(CURDIR)/build/npf_slice/final.spef CLOCK_SDC=$(CURDIR)/constraints/npf_func.sdc > $(3) 2>&1
+
+$(CLOCK_DIR)/clock_flat_%.log: $(FLAT_INPUTS) flow/clock_arrival.tcl constraints/npf_func.sdc
+	@mkdir -p $(@D)
+	$(call clock_flat,$*,build/npf_slice/final.v,$@.new) || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+# bad input, which fails: the slice netlist with its first register clock pin cut off
+clock-arrival-bad: $(FLAT_INPUTS)
+	mkdir -p $(CLOCK_DIR)/bad
+	sed -f tests/cases/netlist_clock_cut.sed build/npf_slice/final.v > $(CLOCK_DIR)/bad/npf_slice.v
+	! cmp -s build/npf_slice/final.v $(CLOCK_DIR)/bad/npf_slice.v
+	$(call clock_flat,slow,$(CLOCK_DIR)/bad/npf_slice.v,$(CLOCK_DIR)/bad/clock_flat_slow.log) \
+	  || { tail -20 $(CLOCK_DIR)/bad/clock_flat_slow.log; exit 1; }
+	python3 scripts/clock_summary.py $(CLOCK_DIR)/bad/clock_flat_slow.log
