@@ -38,6 +38,33 @@ source $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 unset_timing_derate
 
+# whether a clock gate lies between a register and the clock port, traced in the database
+proc gated {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    set net NULL
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set net [$term getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # groups of register clock pins on clk
 # The top's own registers are those outside every slice instance. SRAM clock pins are
 # reported apart, because the macro's own clock-pin delay comes after them.
@@ -82,6 +109,9 @@ foreach pin [all_registers -clock [get_clocks clk] -rise_clock [get_clocks clk] 
   }
   if {$level ne "flat"} {
     set group $level
+    if {![string match fake* $ref] && $ref ne "npf_slice" && ![gated [sta::sta_to_db_pin $pin]]} {
+      dict lappend groups ${level}_free $arrival
+    }
   }
   if {[string match fake* $ref]} {
     set group ${group}_srams
@@ -107,7 +137,7 @@ set slice_values {}
 foreach group [lsort [dict keys $groups]] {
   set values [dict get $groups $group]
   arrival_line $clock_corner $group $values
-  if {![string match *_srams $group] && ![string match *_slice_pins $group]} {
+  if {![string match *_srams $group] && ![string match *_slice_pins $group] && ![string match *_free $group]} {
     lappend every {*}$values
     if {$group ne "top"} {
       lappend slice_values {*}$values

@@ -2,6 +2,7 @@
 # The port budgets count from the mean clock arrival at the registers, which exists only
 # now, so timing is repaired here and not inside the tree step.
 source [file dirname [info script]]/dont_use.tcl
+source [file dirname [info script]]/scan/restitch.tcl
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]

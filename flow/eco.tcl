@@ -28,3 +28,8 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 3 {*}$margin_options
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# threshold voltage recovery, at most down to the layout's setup margin
+if {[info exists ::env(VT_SLVT_AIM)]} {
+  source [file dirname [info script]]/vt_recover.tcl
+}

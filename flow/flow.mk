@@ -59,7 +59,7 @@ $(FLOW_LEVELS:%=build/%/placed.def): build/%/placed.def: build/%/placed.odb
 # clock tree, routing and the final layout
 # The stages after placement restart from the tree when only their own hooks change; the
 # placed stage's results stay in the work folder.
-FLOW_ROUTE_INPUTS = flow/cts_post.tcl flow/eco.tcl flow/gds_fixed_time.py
+FLOW_ROUTE_INPUTS = flow/clock_pre.tcl flow/cts_post.tcl flow/eco.tcl flow/gds_fixed_time.py
 FINAL_FILES = final.odb final.def final.gds final.v final.spef
 $(FLOW_LEVELS:%=route-%): route-%: $(addprefix build/%/,$(FINAL_FILES))
 
@@ -190,7 +190,7 @@ $(FLAT_DIR)/flat_%.log: $(FLAT_INPUTS) flow/flat_timing.tcl constraints/npf_func
 
 # clk arrival at the registers: the slice alone from its own pin, and flat across the hierarchy
 CLOCK_DIR = build/clock
-CLOCK_LOGS = $(foreach level,npf_slice npf flat,$(foreach corner,slow fast,$(CLOCK_DIR)/clock_$(level)_$(corner).log))
+CLOCK_LOGS = $(foreach level,npf_slice npf flat,$(foreach corner,slow typical fast,$(CLOCK_DIR)/clock_$(level)_$(corner).log))
 .PHONY: clock-arrival clock-arrival-bad
 clock-arrival: $(CLOCK_LOGS)
 	python3 scripts/clock_summary.py $^

@@ -20,7 +20,7 @@ MISSING = re.compile(r"^clock_arrival_missing (\w+) (\d+)$")
 failed = False
 figures = {}
 for path in sys.argv[1:]:
-    match = re.search(r"clock_(\w+)_(slow|fast)\.log$", path)
+    match = re.search(r"clock_(\w+)_(slow|typical|fast)\.log$", path)
     if not match:
         print(f"FAIL {path}: not a clock arrival log")
         failed = True

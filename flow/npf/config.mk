@@ -56,8 +56,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/../place_repair.tcl
 
 # clock tree
 # The slices' clock pins are sinks whose insertion delay the timing views give, so the
-# tree balances the top's registers against the slices' registers.
-export CTS_ARGS = -max_skew 25
+# tree balances the top's registers against the slices' registers. Gates go to the
+# centroids of their sinks first, and the tree takes LVT buffers, as in the slice.
+CLOCK_BUFFERS = BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+export PRE_CTS_TCL = $(TOP_DIR)/../clock_pre.tcl
+export CTS_ARGS = -max_skew 25 -buf_list {$(CLOCK_BUFFERS:%=%_ASAP7_75t_L)} -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC := $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_DIR)/../cts_post.tcl
@@ -74,6 +77,10 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/../eco.tcl
 # at SS meets their hold aim at FF (constraints/npf_layout.sdc), and the lines into the
 # merge keep +11 ps or more (runs/top-r17.rst).
 export ECO_SETUP_MARGIN = 45
+# SLVT cells with more setup slack than that margin go back to LVT until the share is 30%,
+# two points inside the specification's limit (flow/vt_recover.tcl).
+export VT_SLVT_AIM = 30
+export VT_SETUP_FLOOR = 45
 
 # routing: M7 alone over the slices, M8 and M9 for the grid
 export MIN_ROUTING_LAYER = M2

@@ -51,9 +51,13 @@ export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/../place_repair.tcl
 
 # clock tree
+# Gates go to the centroids of their sinks before the tree is built (flow/clock_pre.tcl).
 # Skew is bounded, since the tree builder would otherwise spend it on data paths, and the
-# registers at the ports must stay within 30 ps of their mean arrival.
-export CTS_ARGS = -max_skew 25
+# registers at the ports must stay within 30 ps of their mean arrival. LVT buffers take a
+# fifth off each level against RVT, and add no SLVT cell.
+CLOCK_BUFFERS = BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+export PRE_CTS_TCL = $(SLICE_DIR)/../clock_pre.tcl
+export CTS_ARGS = -max_skew 25 -buf_list {$(CLOCK_BUFFERS:%=%_ASAP7_75t_L)} -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC := $(SDC_FILE)
 export POST_CTS_TCL = $(SLICE_DIR)/../cts_post.tcl

@@ -99,12 +99,15 @@ set west_ports [concat \
   cfg_enable [bus cfg_credit_limit 2] [bus cfg_scan_distance 3] \
   err_push_full err_pop_empty err_pop_early rsp_dropped resident \
   req_valid req_demand [bus req_tag 7] [bus req_addr 47] demand_credit prefetch_credit \
-  rsp_valid [bus rsp_tag 7] clk]
+  rsp_valid [bus rsp_tag 7]]
 place_group $west_ports $west_span
 
 # channel mouths: each half of a line in and out through its own channel
+# The clock enters at the west end of the upper half's mouth, the nearest place on the
+# spine edge to the centroid of the registers, which lies over the middle pair of line
+# macros (runs/clock-r01.rst).
 place_group [interleave [bus rsp_data 255] [bus line_data 255]] $mouth_low
-place_group [interleave [bus rsp_data 511 256] [bus line_data 511 256]] $mouth_high
+place_group [concat clk [interleave [bus rsp_data 511 256] [bus line_data 511 256]]] $mouth_high
 
 # east span: pushes, pops and line delivery, which come from and go to the block's east end
 set east_ports [concat \
