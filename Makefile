@@ -61,6 +61,7 @@ handoff: handoff-views
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  for suffix in odb def gds v spef; do cp build/$$level/final.$$suffix $(HANDOFF_DIR)/$$level/$$level.$$suffix; done; \
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/$$level/views/$${level}_*.sdc \
+	    build/$$level/views/$${level}_*_clock.txt \
 	    $(HANDOFF_DIR)/$$level/; \
 	  cp build/signoff/$$level/report.json $(HANDOFF_DIR)/$$level/$${level}_signoff.json; \
 	  for rail in VDD VSS; do \

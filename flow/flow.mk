@@ -6,7 +6,7 @@ IMAGE_DIR ?= doc/images
 
 FLOW_LEVELS := npf_slice npf
 VIEW_CORNERS := slow typical fast
-view_files = $(addprefix build/$(1)/views/,$(1).lef $(VIEW_CORNERS:%=$(1)_%.lib))
+view_files = $(addprefix build/$(1)/views/,$(1).lef $(VIEW_CORNERS:%=$(1)_%.lib) $(VIEW_CORNERS:%=$(1)_%_clock.txt))
 SLICE_VIEW_FILES := $(call view_files,npf_slice)
 
 flow_results = build/$(1)/flow/results/asap7/$(1)/base
@@ -116,7 +116,7 @@ $(call view_files,$(1)) &: build/$(1)/final.odb build/$(1)/views/views.digest
 	    CORNERS=$$$$corner TIMING_VIEW=1 > build/$(1)/flow/views_$$$$corner.log 2>&1 \
 	    || { tail -30 build/$(1)/flow/views_$$$$corner.log; exit 1; }; \
 	done
-	cp $$(addprefix $$(call flow_results,$(1))/,$$(notdir $$(filter %.lib,$(call view_files,$(1))))) build/$(1)/views/
+	cp $$(addprefix $$(call flow_results,$(1))/,$$(notdir $$(filter %.lib %.txt,$(call view_files,$(1))))) build/$(1)/views/
 	python3 flow/abstract_pins.py $$(call flow_results,$(1))/$(1)_abstract.lef build/$(1)/views/$(1).lef
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_views,$(level))))

@@ -10,14 +10,18 @@ from power_activity import InputError, read_netlists, read_windows
 
 TARGETS = {"idle": 0.15, "one_slice": 0.40}
 FULL_LOAD = "workload"
+# Brownsea-NPF plan, section Clock structure and hold recovery (release 1.1)
+FULL_LOAD_LIMIT_MW = 80.3
 ANNOTATED_SHARE = 0.95
 TOTAL_LINE = re.compile(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+100\.0%$")
+CLOCK_LINE = re.compile(r"^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+[\d.]+%$")
 ANNOTATED_LINE = re.compile(r"^Annotated \d+ pin activities\.$")
 ANNOTATION_LINE = re.compile(r"^(\S+)\s+(\d+)$")
 
 
 def read_report(log_path):
     total = None
+    clock = None
     annotation = {}
     counting = False
     with open(log_path) as log:
@@ -26,6 +30,10 @@ def read_report(log_path):
             match = TOTAL_LINE.match(line)
             if match:
                 total = float(match.group(4))
+                continue
+            match = CLOCK_LINE.match(line)
+            if match:
+                clock = float(match.group(4))
                 continue
 
             # pin counts by source of activity, below the annotation summary
@@ -39,9 +47,11 @@ def read_report(log_path):
                 counting = False
     if total is None:
         raise InputError(f"{log_path}: no total power line")
+    if clock is None:
+        raise InputError(f"{log_path}: no clock network power line")
     if "unannotated" not in annotation:
         raise InputError(f"{log_path}: no activity annotation counts")
-    return total, annotation
+    return total, clock, annotation
 
 
 def read_instances(json_path):
@@ -75,7 +85,7 @@ def main():
         macro_names = {"/".join(path) for path, _ in macros}
         for name, sim_log, report_log, json_path in args.run:
             window, _, _ = read_windows(sim_log)
-            total, annotation = read_report(report_log)
+            total, clock, annotation = read_report(report_log)
             power = read_instances(json_path)
             pins = sum(annotation.values())
             if pins == 0 or annotation["unannotated"] > (1 - ANNOTATED_SHARE) * pins:
@@ -94,7 +104,7 @@ def main():
             summed = sum(cells.values()) + sram
             if abs(summed - total) > 0.005 * total:
                 raise InputError(f"{json_path}: instances sum to {summed:.4e} W, the report to {total:.4e} W")
-            rows.append((name, window, cells, sram, annotation["unannotated"], pins))
+            rows.append((name, window, cells, sram, clock, annotation["unannotated"], pins))
     except (InputError, OSError) as error:
         print(f"power ratios: {error}", file=sys.stderr)
         return 1
@@ -112,9 +122,9 @@ def main():
         print(args.label)
     slices = " ".join(f"{partition:>9}" for partition in top_partitions)
     print(f"{'run':<10} {'window ns':>17} {'cycles':>6} {'top mW':>8} {slices} {'cells mW':>9} {'ratio':>6} "
-          f"{'target':>6} {'result':<6} {'SRAM mW':>8}")
+          f"{'target':>6} {'result':<6} {'SRAM mW':>8} {'clock mW':>8} {'clock %':>7}")
     failures = 0
-    for name, (start, end, cycles), cells, sram, unannotated, pins in rows:
+    for name, (start, end, cycles), cells, sram, clock, unannotated, pins in rows:
         total = sum(cells.values())
         ratio = total / full_load
         target = TARGETS.get(name)
@@ -127,13 +137,17 @@ def main():
         each = " ".join(f"{cells[partition] * 1e3:9.3f}" for partition in top_partitions)
         window = f"{start / 1000:.1f}-{end / 1000:.1f}"
         print(f"{name:<10} {window:>17} {cycles:>6} {cells['top'] * 1e3:8.3f} {each} {total * 1e3:9.3f} "
-              f"{ratio:6.3f} {limit:>6} {result:<6} {sram * 1e3:8.3f}")
+              f"{ratio:6.3f} {limit:>6} {result:<6} {sram * 1e3:8.3f} {clock * 1e3:8.3f} {100 * clock / total:7.1f}")
     missing = sorted(set(TARGETS) - {row[0] for row in rows})
     for name in missing:
         print(f"power ratios: no {name} run")
-    print("SRAM mW is the macros' own Liberty power and is not in the sums.")
+    print("SRAM mW is the macros' own Liberty power and is not in the sums; clock mW is the clock network's")
+    print("buffers and gates, part of the cells' sum.")
+    if full_load * 1e3 > FULL_LOAD_LIMIT_MW:
+        print(f"power ratios: full load {full_load * 1e3:.3f} mW over {FULL_LOAD_LIMIT_MW} mW")
+        failures += 1
     if failures:
-        print(f"power ratios: {failures} of {len(TARGETS)} targets missed")
+        print(f"power ratios: {failures} of {len(TARGETS) + 1} targets missed")
     if failures or missing:
         return 1
     print("power ratios: pass")

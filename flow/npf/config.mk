@@ -57,7 +57,9 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/../place_repair.tcl
 # clock tree
 # The slices' clock pins are sinks whose insertion delay the timing views give, so the
 # tree balances the top's registers against the slices' registers. Gates go to the
-# centroids of their sinks first, and the tree takes LVT buffers, as in the slice.
+# centroids of their sinks first, and the tree takes LVT buffers, as in the slice. The
+# tree builder's own trunk from the pin over the middle column came out faster than one
+# built by hand down the west channel (runs/clock-r01.rst).
 CLOCK_BUFFERS = BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
 export PRE_CTS_TCL = $(TOP_DIR)/../clock_pre.tcl
 export CTS_ARGS = -max_skew 25 -buf_list {$(CLOCK_BUFFERS:%=%_ASAP7_75t_L)} -root_buf BUFx24_ASAP7_75t_L

@@ -43,6 +43,42 @@ proc place_group {ports edge from to} {
   } else {
     set slots [edge_slots $from $to {M4 0.012 0.048 M6 0.016 0.064}]
   }
+  # slots within a micron of a pin placed before on the same edge and layer stay free
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set placed {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      if {[$bpin getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      foreach box [$bpin getBoxes] {
+        switch $edge {
+          north { set on_edge [expr {[$box yMax] / double($dbu) > $die_top - 1.0}] }
+          west { set on_edge [expr {[$box xMin] / double($dbu) < $die_left + 1.0}] }
+          east { set on_edge [expr {[$box xMax] / double($dbu) > $die_right - 1.0}] }
+        }
+        if {$on_edge} {
+          set centre [expr {$edge eq "north" ? ([$box xMin] + [$box xMax]) / 2.0 / $dbu : ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+          lappend placed [list [[$box getTechLayer] getName] $centre]
+        }
+      }
+    }
+  }
+  set free {}
+  foreach slot $slots {
+    lassign $slot position layer
+    set taken 0
+    foreach pin $placed {
+      if {[lindex $pin 0] eq $layer && abs([lindex $pin 1] - $position) < 1.0} {
+        set taken 1
+        break
+      }
+    }
+    if {!$taken} {
+      lappend free $slot
+    }
+  }
+  set slots $free
   set count [llength $ports]
   if {$count > [llength $slots]} {
     utl::error FLW 960 "$count pins do not fit $edge $from-$to ([llength $slots] places)"
@@ -85,9 +121,11 @@ place_group [ports_matching nc_*] west [expr {$spine_bottom + $margin}] [expr {$
 # east: pushes, pops and lines out, within the spine's height
 place_group [ports_matching tu_*] east [expr {$spine_bottom + $margin}] [expr {$spine_top - $margin}]
 
-# north: the clock over the west channel, so it runs down the channel to the spine
+# north: the clock over the middle of the block, so that it runs down over the middle column
+# on M7 to the middle of the spine, and the farthest slice clock pin lies 296 um along the
+# spine rather than 433 um from the west channel (runs/clock-r01.rst)
 set column_pitch [expr {($::die_right - $::die_left) / 3.0}]
-place_group {clk} north [expr {$column_pitch - 6.0}] [expr {$column_pitch + 6.0}]
+place_group {clk} north [expr {1.5 * $column_pitch - 6.0}] [expr {1.5 * $column_pitch + 6.0}]
 
 # Each column's slice chains keep their scan ports above that column (slice-r04 views:
 # from the middle they cost 400 ps of func-mode slack on scan_out of the west slices).

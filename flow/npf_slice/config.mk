@@ -64,7 +64,10 @@ export POST_CTS_TCL = $(SLICE_DIR)/../cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # routing, and the repair of what misses after it
+# The routed repair aims at 10 ps of setup slack, since sign-off's extraction read the
+# slice's input paths 1.5 ps slower than the flow's own (slice-r17: +1.3 ps against +2.8 ps).
 export POST_DETAIL_ROUTE_TCL = $(SLICE_DIR)/../eco.tcl
+export ECO_SETUP_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
