@@ -90,6 +90,31 @@ With ``TIMING_VIEW=1`` in the environment, the files leave the drivers out and k
 
 Port budgets count from the mean clock arrival at the registers of the port's clock.
 
+Hold repair
+-----------
+
+Hold is repaired twice. Before routing, the repair after the clock tree aims at 15 ps of hold slack at both corners
+on placement estimates (``HOLD_SLACK_MARGIN``), and after routing the repair on extracted parasitics aims at 3 ps. The
+15 ps follow from how far the estimate and sign-off's extraction differ at the endpoints that are near the margin.
+``flow/hold_estimate.tcl`` times one final layout both ways at FF, endpoint by endpoint. On the slice of release 1.1
+(9,456 endpoints within 30 ps of the margin) sign-off's extraction reads hold 0.5 ps worse on average, 4.9 ps worse at
+the 5% quantile, 8.7 ps at 1% and 17.0 ps at 0.1%. The 15 ps thus cover all but about ten endpoints of a slice, which
+the routed repair then mends, and sign-off read +12.5 ps. On release 1.0's slice, with its longer tree, the same
+quantiles were 10.3, 21.3 and 27.6 ps. A smaller margin would save hold buffers and was not tried.
+
+Hold buffers are the kit's smallest buffers and its four delay cells (``HB1xp67`` to ``HB4xp67``). The platform bars
+every xp cell for routability, and the delay cells are freed from that bar alone, by ``flow/dont_use.tcl``. One delay
+cell stands for three or four of the smallest buffers on a hold path, a single input and output keep its pin access
+simple, and both levels routed with them without a router violation. In the slice they took the hold buffers from
+6,550 to 4,303.
+
+Scan chains are stitched again once the tree stands, with neighbours on one leaf driver wherever the chain allows
+(Brownsea-NPF floorplan, section Scan), which took the slice's hold buffers on scan inputs from 2,302 to 221.
+
+With fewer hold buffers, mostly RVT, the share of SLVT cells that timing repair chose rises. After the routed repair
+``flow/vt_recover.tcl`` returns SLVT cells whose setup slack stays above the layout's margin to LVT, which has the same
+footprint and pins, until the share is at 30%, two points inside the limit.
+
 Top budgets
 -----------
 

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it. Each
 row gives a failing case that the review showed, how the plan was changed, and the test or run that covers it. Runs
 named ``test=NAME`` are runs of the top-level testbench (Brownsea-NPF verification plan). Rows R12 to R15 come from a
-second reading of the plan.
+second reading of the plan, and rows R16 to R20 from a review of the clock structure of release 1.1, where it meets
+both levels, the modes, the corners, the port budgets and the figures of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,49 @@ second reading of the plan.
        lies deeper, and the lane keeps reading such rays.
      - ``test=cases`` (review case 4): steady push and pop traffic on rays whose stacks are deeper than C. The
        full-load run keeps stacks at most four deep, since deeper stacks need more than one fetch a delivered line.
+   * - R16
+     - The figures of release 1.0 quoted the top's own mean arrival (832 ps) and its view's tree paths as if they were
+       the block's. Flat, the block's registers spread further, so a spread target set from the top alone cuts too
+       deep while gates stay on their nearest taps.
+     - high
+     - Release 1.0 measured again flat at SS and FF with the project's clock arrival check. Every gate stands at the
+       centroid of its sinks and the tree builder balances gated against ungated branches in the slice; at the top the
+       gates and free branches of each register tap are evened out by script (``flow/npf/clock_balance.tcl``). Spread
+       target 100 ps.
+     - ``make clock-arrival`` on release 1.0 (``runs/clock-baseline.rst``) and on the release 1.1 layouts
+       (``runs/clock-r01.rst``).
+   * - R17
+     - Halving the top's hold buffers, mostly RVT, lifts its SLVT share from 31.8% to about 37%, over the 32% limit.
+     - high
+     - After the routed repair, SLVT cells whose setup slack stays above the layout's margin go back to LVT until the
+       share is at 30% (``flow/vt_recover.tcl``). The SLVT share stands in the README's targets.
+     - ``scripts/netlist_shares.py`` on the final netlists of both levels (``runs/clock-r01.rst``).
+   * - R18
+     - A slice gate at the root leaves the 27 free-clock registers (input and return valids, settings, slice enable,
+       most of them port registers) about 300 ps before the gated registers, against sign-off's port-register skew
+       bound of 41.7 ps.
+     - high
+     - The slice gate stands at the centroid of its sinks next to the clock pin, and the free-clock registers hang on
+       the same root, balanced by the tree builder against the gated branches. Their mean arrival is reported apart
+       (``npf_slice_free``).
+     - Sign-off's port-register skew at the slice level at SS and FF; ``make clock-arrival`` (free against all
+       registers); power ratios.
+   * - R19
+     - The top's trims against a slice's insertion hold at one corner only. The top's trunk is mostly wire, the slice's
+       delay mostly cells, and the trees scale 0.52 to 0.60 from SS to FF, so about 26 ps can open at FF and flat hold
+       on the east inputs goes negative, which neither level's own sign-off sees.
+     - medium
+     - The top's trims are buffer chains, which scale with the slice's cells. The offset between the top's and the
+       slices' mean arrival is bounded at 20 ps at SS and FF and checked flat.
+     - ``make clock-arrival`` (offset at SS and FF) and ``make flat-timing`` (hold at SS and FF), both in ``make
+       signoff``.
+   * - R20
+     - With the block's insertion cut from about 832 ps to at most 600 ps, a chip balanced for release 1.0 clocks the
+       block's registers at least 232 ps early. The west inputs keep at most 98 of their 330 ps, and the outputs fail
+       hold at the chip. A bound alone gives the chip no offset to build to.
+     - medium
+     - The timing views and the integration notes' clock table change with the release, and the notes state the mean
+       arrival at SS, TT and FF with a tolerance.
+     - Hand-off views and integration notes of release 1.1 against the clock arrival check's figures
+       (``*_clock.txt`` in the hand-off).
+

@@ -125,11 +125,12 @@ track, a notch holds only the pin's own metal.
    * - West span
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``, ``cfg_*``,
        error pulses, ``rsp_dropped``, ``resident``, ``req_*``, credits, ``rsp_valid``,
-       ``rsp_tag``, ``clk``
+       ``rsp_tag``
    * - Mouth of channel 0
      - ``rsp_data[255:0]`` and ``line_data[255:0]``, interleaved
    * - Mouth of channel 1
-     - ``rsp_data[511:256]`` and ``line_data[511:256]``, interleaved
+     - ``clk`` at its west end, then ``rsp_data[511:256]`` and ``line_data[511:256]``,
+       interleaved
    * - East span, west of the stack macros
      - ``wake``, ``push_*``, ``pop_*``, ``replay_*``, ``pend_credit``, ``line_valid``,
        ``line_ray``, ``line_entry``
@@ -157,8 +158,60 @@ which also has only QN, so every chain stage inverts. The four flops with an asy
 reset (the reset synchronizer) stay out. After the first global placement the flops are
 split into eight strips by x; each chain runs north through its strip's west half and
 south through its east half in 2.16 um bands, so it starts and ends at the south edge near
-the scan ports. The chains are listed in ``scan_chains.txt`` of the build folder for the
-scan shift simulation. ``scan_en`` is buffered by the placement's design repair.
+the scan ports. Once the clock tree stands, each chain is stitched again with its flops
+grouped by the net that clocks them, the groups in the order in which the first stitching
+met them, so that neighbours in a chain share a leaf driver and need no hold buffer
+between them (``flow/scan/restitch.tcl``). The chains are listed in ``scan_chains.txt`` of
+the build folder for the scan shift simulation. ``scan_en`` is buffered by the placement's
+design repair.
+
+Clock
+~~~~~
+
+The slice's 7,566 registers have their centroid at (141.7, 75.1) um, over the middle pair
+of line macros, whose edge on the spine side has no room for a pin. The nearest place on
+that edge is the west end of channel 1's mouth, at x = 157.5 um, so ``clk`` enters there,
+and the slice gate, placed at the centroid of its sinks, stands 81 um above it. In release
+1.0 the pin stood at the west end of the west span, 223 um from the gate, which cost three
+buffer levels before the gate.
+
+Every gate is placed at the centroid of its sinks before the tree is built, the deepest
+first, so that a gate above others is placed against where they stand
+(``flow/clock_pre.tcl``). The netlist's x1 gate is the slowest step of a tree that drives
+it, so every gate becomes the LVT x2 cell, which drives the one to five tree buffers that
+hang below it. The tree builder takes LVT buffers from x4 to x24 with an x24 root, and
+estimates the clock wires as M5 (19 ohm/um) rather than the platform's 51 ohm/um, which
+made it add levels that routing does not need. It balances the gated branches against the
+free ones, and gives its upper levels double spacing.
+
+A path from the pin then passes a root buffer, the slice gate, three or four levels of x12
+to x24 buffers to the ray-record, lane and pipeline gates, and one or two leaf levels. At
+SS an LVT x24 stage with 15 to 35 fF takes 30 to 50 ps and a gate about 25 ps, so seven
+levels and two gates give the 350 ps of the target. The 31 free-clock registers and the
+input and return gates hang on the same root and are balanced against the gated branches
+by the tree builder. SRAM clock pins are sinks of the same tree behind their access gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk from the slice's pin, nominal
+     - release 1.0 (slice-r15)
+     - release 1.1 (slice-r19)
+   * - mean over the registers, SS
+     - 538.1 ps
+     - 336.2 ps
+   * - spread over the registers, SS
+     - 47.7 ps
+     - 36.8 ps
+   * - mean, FF
+     - 295.5 ps
+     - 201.6 ps
+   * - hold buffers
+     - 13,588
+     - 4,436
+
+The tree builder takes x16 buffers inside the tree, which took 8 ps off the mean against
+its own choice of sizes, where x24 added 23 ps (runs/clock-r01.rst).
 
 Block
 -----
@@ -200,8 +253,8 @@ own logic and its pin access. The height snaps to 79.92 um, 148 steps of two row
 Channels
 ~~~~~~~~
 
-A plain channel carries the north strip's wires to the spine: the clock, about 80
-register port and configuration wires and the scan ports of its column. On M3, M5 and M7
+A plain channel carries the north strip's wires to the spine: about 80 register port and
+configuration wires and the scan ports of its column. On M3, M5 and M7
 11.664 um give some 750 vertical tracks, several times that. The channel is 27 steps of
 the 0.432 um width grid, the largest under 12 um. Rows keep half a channel from each
 slice, so no row, tap or cell stands in a channel.
@@ -211,10 +264,10 @@ Pins
 
 The node cache pins (``nc_*``) are on the west edge and the traversal unit pins
 (``tu_*``) on the east edge, on M4 and M6, all within the spine's height, because no
-horizontal wire can cross a slice. The clock enters on the north edge over the west
-channel and runs down it to the spine. Each column's slice scan ports sit on the north
-edge over that column, and the register port, ``rst_n``, ``scan_en``, ``test_mode`` and
-the top's own chains (48 to 55) over the middle column.
+horizontal wire can cross a slice. The clock enters on the north edge over the middle of
+the block (section Clock below). Each column's slice scan ports sit on the north edge over
+that column, and the register port, ``rst_n``, ``scan_en``, ``test_mode`` and the top's
+own chains (48 to 55) over the middle column.
 
 Power grid
 ~~~~~~~~~~
@@ -226,6 +279,54 @@ the deck's 2 um limit) run in VDD and VSS pairs 8 um apart under each row and co
 50 um bump array, so that a bump's pad lands on the strap of its own net wherever it falls in
 the checkerboard. The M7 pitch and the M8 and M9 widths were set by the static drop at
 full-load power, which peaks at the delivery stage on the east edge (runs/top-r14.rst).
+
+Clock
+~~~~~
+
+The top's tree reaches six slice clock pins, which stand in pairs across the spine at
+x = 157, 424 and 691 um, and the top's 6,211 registers on ``clk``, which lie along the
+spine with groups at both ends. Each slice pin is a sink with the insertion delay of the
+slice's timing view, so the tree balances the top's registers against the slices'
+registers. The block's insertion is therefore set by the slowest way to a slice pin plus
+the slice's own insertion (about 330 ps at SS), and the target of 600 ps leaves about
+270 ps from the block's pin to the farthest slice pin.
+
+Along the spine, M6 at the estimate's 11.9 ohm/um and 0.18 fF/um with an LVT x24 buffer
+every 75 to 100 um costs about 0.4 ps/um at SS. From the west channel the farthest slice
+pin lies 170 um down and 433 um along the spine, some 320 ps away, which both the tree
+builder and a trunk built by hand down the channel confirmed. The pin therefore stands on
+the north edge over the middle of the block, x = 394.7 um, and the clock runs down over
+the middle column on M7, which the top owns over the slices, to the middle of the spine.
+The farthest slice pin is then 296 um along the spine, and the slice pins are reached at
+270 to 300 ps. The tree builder builds the whole tree from the pin, with the same gate
+placement, LVT buffers and wire estimate as the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk from the block's pin, nominal, flat
+     - release 1.0 (top-r17)
+     - release 1.1 (top-r21)
+   * - slice pins, SS
+     - 321.6 ps
+     - 304.0 ps
+   * - mean over the block's registers, SS
+     - 831.4 ps
+     - 609.8 ps
+   * - spread over the block's registers, SS
+     - 64.7 ps
+     - 47.7 ps
+   * - top's mean minus slices' mean, SS / FF
+     - +10.1 / -8.2 ps
+     - +10.2 / +3.7 ps
+   * - hold buffers at the top
+     - 15,910
+     - 8,056
+
+The block's mean insertion misses the target of 600 ps by 9.8 ps. The tree builder
+balances the top's registers and the slice pins against the slices' latest registers, and
+the slice pins wait for the top's own registers, so the common latency is set by the
+slowest of the two ways (runs/clock-r01.rst).
 
 Placement results
 -----------------

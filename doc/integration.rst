@@ -98,8 +98,8 @@ Pins and routing
      - y = 149.5 to 225.3
    * - ``clk``
      - north
-     - M3
-     - x = 263.1
+     - M5
+     - x = 394.7
    * - scan ports of chains 0 to 15
      - north
      - M3, M5

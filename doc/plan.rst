@@ -216,9 +216,14 @@ scan ports lie on the north edge.
 Clocking
 --------
 
-The clock enters at the north edge, runs to the middle of the spine and reaches each slice's clock pin on its spine
-edge. The top's tree is balanced against the slices' insertion delay from their timing views. Inside a slice, the SRAM
-clock pins hang on the register tree behind their own access gates, not on a separate macro tree.
+The clock enters at the north edge over the middle of the block, runs down over the middle column to the middle of
+the spine and reaches each slice's clock pin on its spine edge. The top's tree is balanced against the slices'
+insertion delay from their timing views. A slice's clock pin stands on its spine edge as near as the line macros allow
+to the centroid of its registers, and its slice gate above it. Inside a slice, the SRAM clock pins hang on the register
+tree behind their own access gates, not on a separate macro tree. At both levels every gate is placed at the centroid
+of its sinks before the tree is built, and the trees are built of LVT buffers. The block's insertion at SS is at most
+600 ps, a slice's 350 ps, and the block's registers lie within 100 ps of each other. The Brownsea-NPF floorplan,
+section Clock of each level, derives the structure from the floorplan.
 
 Clock gates are ``npf_clock_gate`` instances on an ICG cell with the test enable on ``scan_en``: a gate for the slice,
 one for each lane, gates on the ray records and on every pipeline register with a valid. Gate enables that depend on

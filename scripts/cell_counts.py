@@ -11,7 +11,7 @@ ADDED = [
     ("timing repair buffers", re.compile(r"(rebuffer|split|load_slew|max_length|wire)\d+$")),
     ("logic remapped by timing repair", re.compile(r"remap\d+$")),
     ("port buffers", re.compile(r"(input|output)\d+$")),
-    ("clock tree", re.compile(r"clkbuf_|clkload\d+$|^clock_(trunk|tap|trim)_")),
+    ("clock tree", re.compile(r"clkbuf_|clkload\d+$")),
 ]
 GROUPS = ["synthesized logic"] + [name for name, _ in ADDED] + ["tie cells", "renamed registers", "taps", "macros"]
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")

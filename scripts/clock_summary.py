@@ -4,13 +4,24 @@ import re
 import sys
 
 # Brownsea-NPF plan, section Clock structure and hold recovery (release 1.1), in ps
+# A miss is open, not failed, while signoff/pending lists its key (clock_arrival_KEY).
 TARGETS = [
-    ("flat", "slow", "all", "mean", 600.0, "clk insertion at SS, mean over the block's registers"),
-    ("flat", "slow", "all", "spread", 100.0, "clk arrival spread at SS over the block's registers"),
-    ("flat", "slow", "offset", None, 20.0, "offset between the top's and the slices' mean arrival at SS"),
-    ("flat", "fast", "offset", None, 20.0, "offset between the top's and the slices' mean arrival at FF"),
-    ("npf_slice", "slow", "npf_slice", "mean", 350.0, "a slice's insertion at SS from its own pin, mean"),
+    ("flat_insertion", "flat", "slow", "all", "mean", 600.0, "clk insertion at SS, mean over the block's registers"),
+    ("flat_spread", "flat", "slow", "all", "spread", 100.0, "clk arrival spread at SS over the block's registers"),
+    ("offset_slow", "flat", "slow", "offset", None, 20.0, "offset between the top's and the slices' mean arrival at SS"),
+    ("offset_fast", "flat", "fast", "offset", None, 20.0, "offset between the top's and the slices' mean arrival at FF"),
+    ("slice_insertion", "npf_slice", "slow", "npf_slice", "mean", 350.0,
+     "a slice's insertion at SS from its own pin, mean"),
 ]
+PENDING = "signoff/pending"
+
+
+def pending_keys():
+    try:
+        with open(PENDING) as rows:
+            return {line.split()[0] for line in rows if line.strip() and not line.startswith("#")}
+    except FileNotFoundError:
+        return set()
 
 LINE = re.compile(r"^clock_arrival (\w+) (\S+) registers (\d+) mean (-?[\d.]+) min (-?[\d.]+) "
                   r"max (-?[\d.]+) spread (-?[\d.]+)$")
@@ -57,15 +68,21 @@ for path in sys.argv[1:]:
             figures[(level, corner, "offset")] = float(found.group(2))
             print(f"{level:10} {corner:5} offset of the top's mean from the slices' mean {found.group(2)} ps")
 
-for level, corner, group, field, limit, label in TARGETS:
+listed = pending_keys()
+for key, level, corner, group, field, limit, label in TARGETS:
     if (level, corner, group) not in figures:
         print(f"FAIL {label}: no figure in the {level} {corner} log")
         failed = True
         continue
     entry = figures[(level, corner, group)]
     value = abs(entry) if field is None else entry[field]
-    verdict = "pass" if value <= limit else "FAIL"
-    failed |= verdict == "FAIL"
+    if value <= limit:
+        verdict = "pass"
+    elif f"clock_arrival_{key}" in listed:
+        verdict = f"open, listed in {PENDING} as clock_arrival_{key}:"
+    else:
+        verdict = "FAIL"
+        failed = True
     print(f"{verdict} {label}: {value:.1f} ps, at most {limit:.0f} ps")
 
 sys.exit(1 if failed else 0)

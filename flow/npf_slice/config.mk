@@ -54,10 +54,12 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/../place_repair.tcl
 # Gates go to the centroids of their sinks before the tree is built (flow/clock_pre.tcl).
 # Skew is bounded, since the tree builder would otherwise spend it on data paths, and the
 # registers at the ports must stay within 30 ps of their mean arrival. LVT buffers take a
-# fifth off each level against RVT, and add no SLVT cell.
+# fifth off each level against RVT, and add no SLVT cell. x16 buffers inside the tree took
+# 8 ps off the mean insertion against the tree builder's own choice, x24 added 23 ps.
 CLOCK_BUFFERS = BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
 export PRE_CTS_TCL = $(SLICE_DIR)/../clock_pre.tcl
-export CTS_ARGS = -max_skew 25 -buf_list {$(CLOCK_BUFFERS:%=%_ASAP7_75t_L)} -root_buf BUFx24_ASAP7_75t_L
+export CTS_ARGS = -max_skew 25 -buf_list {$(CLOCK_BUFFERS:%=%_ASAP7_75t_L)} -root_buf BUFx24_ASAP7_75t_L \
+  -tree_buf BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC := $(SDC_FILE)
 export POST_CTS_TCL = $(SLICE_DIR)/../cts_post.tcl
