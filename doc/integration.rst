@@ -39,6 +39,10 @@ six ``npf_slice`` instances. ``npf.gds`` contains the slice's layout.
      - timing view at TT (0.70 V, 25 C), written the same way
    * - ``LEVEL/LEVEL_fast.lib``
      - timing view at FF (0.77 V, 0 C), written the same way
+   * - ``LEVEL/LEVEL_CORNER_clock.txt``
+     - mean ``clk`` arrival from the level's own pin at the corner of the view of the same session, nominal and
+       without a port driver: at the slice over its registers, at the top over its registers and the six slice
+       clock pins, since the slices are timing views there (the block's mean is in section Clocks)
    * - ``LEVEL/LEVEL_func.sdc``
      - func mode constraints as sign-off reads them, written against the routed netlist with the reference pins and
        budgets resolved and the clocks propagated
@@ -146,10 +150,11 @@ Clocks
      - register port front end
 
 The two clocks are asynchronous to each other. The timing views include the block's clock insertion delay in every arc
-and give it at each clock pin as its minimum and maximum clock tree path. The figures below are those of the ``npf``
-views at a 40 ps transition on the pin. The mean arrival over the block's registers, from which the port budgets
-count, is sign-off's, measured with the ``BUFx4_ASAP7_75t_R`` driver that sign-off puts on every input
-(``clock_arrival`` figures of ``npf_signoff.json``).
+and give it at each clock pin as its minimum and maximum clock tree path, here at a 40 ps transition on the pin. The
+mean arrival over the block's registers, the slices' registers included, is that of the flat clock arrival check
+(``make clock-arrival``, nominal, with the ``BUFx4_ASAP7_75t_R`` driver of the functional constraints). The tolerance
+covers every register of the block. These figures changed with release 1.1. Release 1.0's mean at SS was 832 ps, and
+its clock pin stood at x = 263.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -157,33 +162,30 @@ count, is sign-off's, measured with the ``BUFx4_ASAP7_75t_R`` driver that sign-o
    * - Corner
      - View
      - ``clk`` min / max (ps)
-     - ``clk`` mean (ps)
+     - ``clk`` mean over the block's registers (ps)
      - ``reg_clk`` min / max (ps)
-     - ``reg_clk`` mean (ps)
    * - SS
      - ``npf_slow.lib``
-     - 766 / 873
-     - 832
-     - 155 / 170
-     - 177
+     - 561 / 629
+     - 610 +- 25
+     - 125 / 140
    * - TT
      - ``npf_typical.lib``
-     - 567 / 650
-     - 606
-     - 112 / 123
-     - 122
+     - 431 / 483
+     - 465 +- 20
+     - 94 / 108
    * - FF
      - ``npf_fast.lib``
-     - 444 / 519
-     - 473
-     - 85 / 95
-     - 92
+     - 355 / 402
+     - 382 +- 18
+     - 76 / 90
 
 The chip's tree must reach ``clk`` and ``reg_clk`` earlier than the chip's registers at the block's ports by the
 block's insertion delay, so that the registers on both sides of a port are clocked together. A clock tree tool does so
-when it takes each pin as a sink with the view's clock tree path delays. At SS the ``clk`` insertion delay is about one
-period. A tree that ends at the pins without this offset clocks the block's registers that much later than the
-chip's, which fails hold on the inputs and setup on the outputs.
+when it takes each pin as a sink with the view's clock tree path delays. At SS the ``clk`` insertion delay is about
+three quarters of a period. A tree that ends at the pins without this offset clocks the block's registers that much
+later than the chip's, which fails hold on the inputs and setup on the outputs. A chip balanced for release 1.0 must
+be balanced again: its offset is about 220 ps larger than release 1.1 needs at SS.
 
 Port budgets
 ------------

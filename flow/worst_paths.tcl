@@ -1,8 +1,12 @@
 # ten worst setup paths of a final layout, or of flat timing, at one corner, with the routed
-# length and layers of every data net on them
+# length and layers of every data net on them; hold paths with WORST_PATHS_DELAY=min
 
 set report $::env(WORST_PATHS_REPORT)
 set count 10
+set path_delay max
+if {[info exists ::env(WORST_PATHS_DELAY)]} {
+  set path_delay $::env(WORST_PATHS_DELAY)
+}
 
 proc fail {message} {
   utl::error FLW 970 $message
@@ -148,7 +152,7 @@ proc read_flat {} {
 # paths
 # Ten a group, so that the ten worst of the block are among them whatever their group.
 proc report_paths {report args} {
-  report_checks -path_delay max -group_path_count $::count -endpoint_path_count 1 {*}$args \
+  report_checks -path_delay $::path_delay -group_path_count $::count -endpoint_path_count 1 {*}$args \
     -fields {slew cap input_pins nets fanout} -format full_clock_expanded -digits 3 > $report
 }
 
@@ -157,7 +161,7 @@ proc write_nets {file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set out [open $file w]
-  set ends [find_timing_paths -path_delay max -group_path_count $::count -endpoint_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths -path_delay $::path_delay -group_path_count $::count -endpoint_path_count 1 -sort_by_slack]
   foreach end [lrange $ends 0 [expr {$::count - 1}]] {
     set driver ""
     foreach point [$end points] {
