@@ -38,3 +38,11 @@ top-r14,npf,GDS (M7 pairs every 5.4 um; M8 and M9 1.92 um),0.8,0.0,12.2,,0,31155
 top-r15,npf,GDS (routed repair aims at 30 ps; sign-off -2.2 ps),18.8,0.0,3.6,,0,311554.1,
 top-r16,npf,GDS (routed repair aims at 45 ps with further rounds),18.5,0.0,3.3,,0,311554.1,
 top-r17,npf,GDS (port reference of the slow corner; aims for flat timing on outputs and input hold),3.6,0.0,13.4,,0,311554.1,
+slice-r16,npf_slice,GDS (clk pin beside the register centroid; gates at their sinks' centroids; LVT tree; chains by clock net),18.2,0.0,8.7,,,37637.1,
+slice-r17,npf_slice,GDS (delay cells freed for hold repair; sign-off slack +1.3 ps),0.9,0.0,12.5,,,37637.1,
+slice-r18,npf_slice,GDS (routed repair aims at 10 ps of setup),11.3,0.0,11.7,,,37637.1,
+slice-r19,npf_slice,GDS (x16 buffers inside the tree),8.9,0.0,14.5,,0,37637.1,59.88
+top-r18,npf,GDS (slices r17; gates at centroids and LVT tree; clk pin over the west channel),26.2,0.0,8.3,,,311554.1,
+top-tB,npf,GDS (scratch; trunk by hand down the west channel with taps and trims; dropped),-45.9,-11343.7,17.3,,,311554.1,
+top-r20,npf,GDS (slices r18; clk pin over the middle of the block),32.2,0.0,6.0,,,311554.1,
+top-r21,npf,GDS (slices r19),39.5,0.0,15.1,,0,311554.1,

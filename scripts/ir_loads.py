@@ -61,7 +61,7 @@ def main():
         macro_names = {"/".join(path) for path, _ in macros}
         window, _, active = read_windows(args.sim_log)
         rows, table_active = read_table(args.sram)
-        report_total, _ = read_report(args.report_log)
+        report_total, _, _ = read_report(args.report_log)
         power = read_power(args.json)
     except (InputError, TableError, OSError) as error:
         print(f"ir loads: {error}", file=sys.stderr)
