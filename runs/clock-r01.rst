@@ -74,6 +74,12 @@ path to ``u_slice_4/clk`` ran through eight buffers. Three attempts followed:
      - not run (top 636.8 / 617.3 ps)
      - +4.4 / +38.9 ps
      - dropped
+   * - pin over the middle, a trunk by hand to the slice pins only (kept from the tree builder, repeaters every
+       100 um, double width), the tree builder for the rest (scratch run tE, slices of slice-r19)
+     - 317.3 ps
+     - not run (top 621.4 ps)
+     - +44.2 ps
+     - dropped
 
 The hand-built trunk lost on its wires. Its stages of 170 um (down the channel, which has no
 rows) and 200 um (along the spine) took 74, 96 and 73 ps, routed at single width on M6 with
@@ -83,7 +89,10 @@ at 15 ps, and the top's registers spread over 94 ps, which cost the setup. From 
 the north edge the clock runs down over the middle column on M7, and the farthest slice pin
 lies 296 um along the spine instead of 433 um. The tree builder's results vary by about
 15 ps with the placement: t3a and top-r20 differ only in the placement of the north pins next
-to ``clk``.
+to ``clk``. In tE the tree builder kept the hand-built trunk to the slice pins, but fed it
+late, so that the slice pins still came at 317 ps and the top's registers at 621 ps: it
+balances every sink against the slices' latest registers as it estimates them, the view's
+maximum clock tree path at the slew it expects at the pin.
 
 Figures
 -------

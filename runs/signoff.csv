@@ -16,15 +16,15 @@ npf,timed_endpoints,51024
 npf,wire_length_um,1.46367e+06
 npf_slice,bench_lines_per_kcycle,1000
 npf_slice,bench_pop_to_line_cycles,6
-npf_slice,cell_area_um2,9767.32
+npf_slice,cell_area_um2,8835.52
 npf_slice,core_area_um2,37638.1
 npf_slice,die_area_um2,37638.1
 npf_slice,excepted_endpoints,32
 npf_slice,exceptions,11
-npf_slice,hold_slack_ns,0.00365
+npf_slice,hold_slack_ns,0.012756
 npf_slice,period_ns,0.833
-npf_slice,power_mw,9.6844
-npf_slice,setup_slack_ns,0.003922
+npf_slice,power_mw,9.38056
+npf_slice,setup_slack_ns,0.012067
 npf_slice,synth_cells,54609
 npf_slice,timed_endpoints,54963
-npf_slice,wire_length_um,876724
+npf_slice,wire_length_um,862668
