@@ -242,7 +242,9 @@ Exceptions
        only their wires to those synchronizers are bounded, to one ``clk`` period after the input delay. ``reg_rst_n``
        carries the register port budget as its input delay. A reset has no fixed phase to either clock, so hold is
        not checked. The layout's constraints keep the removal check of ``reg_rst_n`` at its synchronizer, which the
-       shift mode times, so that hold repair gives that wire its delay.
+       shift mode times, so that hold repair gives that wire its delay. The layout holds ``test_mode`` at 0 and so
+       never times the bypass into the register port's flip-flops, which shift mode times too: one delay cell stands
+       ahead of that bypass input (``flow/npf/reset_delay.tcl``).
 
 At the slice ``rst_n`` comes from the top's ``clk``-domain reset synchronizer, so in func and shift it is timed as an
 ordinary input within the spine budget.

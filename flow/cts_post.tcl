@@ -3,6 +3,9 @@
 # now, so timing is repaired here and not inside the tree step.
 source [file dirname [info script]]/dont_use.tcl
 source [file dirname [info script]]/scan/restitch.tcl
+if {[info exists ::env(POST_CTS_LEVEL_TCL)]} {
+  source $::env(POST_CTS_LEVEL_TCL)
+}
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]

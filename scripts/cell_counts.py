@@ -7,7 +7,7 @@ import sys
 
 # instance names that the layout flow gives to the cells it adds, in the order they are tried
 ADDED = [
-    ("hold buffers", re.compile(r"hold\d+$")),
+    ("hold buffers", re.compile(r"(hold|reset_shift_delay)\d+$")),
     ("timing repair buffers", re.compile(r"(rebuffer|split|load_slew|max_length|wire)\d+$")),
     ("logic remapped by timing repair", re.compile(r"remap\d+$")),
     ("port buffers", re.compile(r"(input|output)\d+$")),

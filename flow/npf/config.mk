@@ -66,6 +66,7 @@ export CTS_ARGS = -max_skew 25 -buf_list {$(CLOCK_BUFFERS:%=%_ASAP7_75t_L)} -roo
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC := $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_DIR)/../cts_post.tcl
+export POST_CTS_LEVEL_TCL = $(TOP_DIR)/reset_delay.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # final report
