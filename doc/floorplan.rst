@@ -306,24 +306,24 @@ placement, LVT buffers and wire estimate as the slice.
 
    * - clk from the block's pin, nominal, flat
      - release 1.0 (top-r17)
-     - release 1.1 (top-r21)
+     - release 1.1 (top-r22)
    * - slice pins, SS
      - 321.6 ps
-     - 304.0 ps
+     - 308.0 ps
    * - mean over the block's registers, SS
      - 831.4 ps
-     - 609.8 ps
+     - 614.0 ps
    * - spread over the block's registers, SS
      - 64.7 ps
-     - 47.7 ps
+     - 50.9 ps
    * - top's mean minus slices' mean, SS / FF
      - +10.1 / -8.2 ps
-     - +10.2 / +3.7 ps
+     - +11.7 / +5.0 ps
    * - hold buffers at the top
      - 15,910
-     - 8,056
+     - 8,552
 
-The block's mean insertion misses the target of 600 ps by 9.8 ps. The tree builder
+The block's mean insertion misses the target of 600 ps by 14.0 ps. The tree builder
 balances the top's registers and the slice pins against the slices' latest registers, and
 the slice pins wait for the top's own registers, so the common latency is set by the
 slowest of the two ways (runs/clock-r01.rst).

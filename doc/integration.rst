@@ -166,18 +166,18 @@ its clock pin stood at x = 263.1 um.
      - ``reg_clk`` min / max (ps)
    * - SS
      - ``npf_slow.lib``
-     - 561 / 629
-     - 610 +- 25
+     - 564 / 635
+     - 614 +- 26
      - 125 / 140
    * - TT
      - ``npf_typical.lib``
-     - 431 / 483
-     - 465 +- 20
+     - 434 / 486
+     - 469 +- 21
      - 94 / 108
    * - FF
      - ``npf_fast.lib``
-     - 355 / 402
-     - 382 +- 18
+     - 358 / 405
+     - 386 +- 17
      - 76 / 90
 
 The chip's tree must reach ``clk`` and ``reg_clk`` earlier than the chip's registers at the block's ports by the

@@ -1,4 +1,4 @@
-Clock structure of release 1.1 (slice-r16 to slice-r19, top-r18 to top-r21)
+Clock structure of release 1.1 (slice-r16 to slice-r19, top-r18 to top-r22)
 ===========================================================================
 
 Release 1.0's trees were the tree builder's own, bounded only by a skew of 25 ps. The slice's
@@ -102,19 +102,19 @@ Figures
 
    * - figure
      - release 1.0 (slice-r15, top-r17)
-     - release 1.1 layouts (slice-r19, top-r21)
+     - release 1.1 layouts (slice-r19, top-r22)
      - target
    * - flat mean insertion at SS
      - 831.4 ps
-     - 609.8 ps (open, signoff/pending)
+     - 614.0 ps (open, signoff/pending)
      - at most 600 ps
    * - flat spread at SS
      - 64.7 ps
-     - 47.7 ps
+     - 50.9 ps
      - at most 100 ps
    * - offset top minus slices, SS / FF
      - +10.1 / -8.2 ps
-     - +10.2 / +3.7 ps
+     - +11.7 / +5.0 ps
      - at most 20 ps
    * - slice insertion at SS from its pin
      - 538.1 ps
@@ -122,43 +122,63 @@ Figures
      - at most 350 ps
    * - hold buffers, block
      - 97,438
-     - 34,672 (4,436 a slice, 8,056 at the top)
+     - 35,168 (4,436 a slice, 8,552 at the top)
      - at most 48,700
    * - full-load standard-cell power at TT, clock network
      - 84.533 mW, 16.700 mW
-     - see below
+     - 75.631 mW, 15.500 mW
      - at most 80.3 mW
    * - SLVT share, slice / top
      - 20.7% / 31.8%
-     - 25.0% / 27.6%
+     - 25.0% / 23.7%
      - at most 32%
 
-At TT the block's registers are clocked 464.9 ps after its pin on average (444.5 to 480.8 ps),
-and at FF 382.4 ps (364.5 to 398.8 ps). The 31 free-clock registers of a slice arrive 13.4 ps
+At TT the block's registers are clocked 468.6 ps after its pin on average (448.4 to 485.9 ps),
+and at FF 385.7 ps (369.0 to 402.2 ps). The 31 free-clock registers of a slice arrive 13.4 ps
 before its registers' mean at SS.
 
-The routed repair ended at setup +10.4 ps and hold +14.9 ps in the slice and +41.0 ps and
-+14.2 ps at the top. The top needed no threshold voltage swap: its SLVT share was 27.6%
-before the step, under its aim of 30%, since the hold buffers went from 15,910 to 8,056
+The routed repair ended at setup +10.4 ps and hold +14.9 ps in the slice and +11.5 ps and
++14.2 ps at the top. The top needed no threshold voltage swap: its SLVT share was 23.7%
+before the step, under its aim of 30%, since the hold buffers went from 15,910 to 8,552
 together with timing repair buffers.
 
-Power was measured on top-r20 with slice-r18 (``make power-ratios``, development run):
-full load 76.064 mW of standard-cell power at TT (release 1.0: 84.533 mW), of which the
-clock network takes 15.900 mW (20.9%); idle 9.5% and one slice 27.9% of full load. The
-release build renews it on the final layouts.
+Power on the final layouts (``make power-ratios``, TT): full load 75.631 mW of standard-cell
+power (release 1.0: 84.533 mW), of which the clock network takes 15.500 mW (20.5%); idle
+10.4% and one slice 27.8% of full load. Top-r20 with slice-r18 had read 76.064 mW.
 
 The flat mean insertion stays over its target after three attempts and is listed in
 ``signoff/pending`` as ``clock_arrival_flat_insertion``. The tree builder balances the top's
 registers and the slice pins against the slices' latest registers, which the timing view
 gives as its maximum clock tree path, and it reaches the farthest slice pin through eight
-buffer levels, 270 to 300 ps at SS. In top-r21 the slice pins were clocked at 304.0 ps,
-later than in top-r20 (273.6 ps), because the faster slice let the top's own registers set
-the common latency. What would be needed is a faster way to the slice pins than the tree
-builder's levels of about 60 um, on wires wider than the default, with the top's gated
-branches balanced by script. The trunk built by hand showed that the balancing script must
-measure a buffer's delay before it pads, and that the trunk needs stages of 100 um or less.
+buffer levels, 270 to 310 ps at SS. In top-r21 the slice pins were clocked at 304.0 ps and in
+top-r22 at 308.0 ps, later than in top-r20 (273.6 ps), because the faster slice let the top's
+own registers set the common latency. What would be needed is a faster way to the slice pins
+than the tree builder's levels of about 60 um, on wires wider than the default, with the top's
+gated branches balanced by script. The trunk built by hand showed that the balancing script
+must measure a buffer's delay before it pads, and that the trunk needs stages of 100 um or
+less.
 
 The slice's utilization fell with its hold buffers, from 62.36% (slice-r15) to 59.88%
 (slice-r19), under the floorplan check's 62 +- 2%. The outline is frozen for this release,
 so the miss is listed in ``signoff/pending`` as ``npf_slice_floorplan_utilization``.
+
+Sign-off
+--------
+
+The slice's whole sign-off run on slice-r19 (``signoff run signoff/npf_slice.toml --record``,
+2,263 s) ended in SIGNOFF PASS with 28 checks: setup +12.07 ps, hold +12.76 ps, 9.38 mW,
+IR drop 0.142%, port-register skew 20.6 ps. The top's first whole run, on top-r21, failed
+one item of ``slack``::
+
+   FAIL  slack        64 of 66 items passed, 182 s
+         fail removal/shift/TT: -0.001345 ns (at least 0), reg_rst_n to u_reg_front.request_seen$_DFF_PN0_/RESETN
+         fail removal/shift/FF: -0.007255 ns (at least 0), reg_rst_n to u_reg_front.request_seen$_DFF_PN0_/RESETN; 4 of 37 endpoints miss
+
+In shift, ``test_mode`` bypasses the reset synchronizers, and ``reg_rst_n`` reaches four
+flip-flops of the register port's front end through its input buffer and the bypass cell
+alone, 40 ps, where their clock comes 17 ps after the reference register of ``reg_clk``.
+The layout's constraints hold ``test_mode`` at 0, so no repair had timed that path, and
+release 1.0 met it with no repair aimed at it. ``flow/npf/reset_delay.tcl`` puts one ``HB3xp67`` cell, about
+26 ps at FF, ahead of the bypass input alone, after the tree. With it top-r22 read +5.19 ps
+of setup and +13.47 ps of hold in sign-off's ``slack`` check (``--only slack``).
 

@@ -46,3 +46,4 @@ top-r18,npf,GDS (slices r17; gates at centroids and LVT tree; clk pin over the w
 top-tB,npf,GDS (scratch; trunk by hand down the west channel with taps and trims; dropped),-45.9,-11343.7,17.3,,,311554.1,
 top-r20,npf,GDS (slices r18; clk pin over the middle of the block),32.2,0.0,6.0,,,311554.1,
 top-r21,npf,GDS (slices r19),39.5,0.0,15.1,,0,311554.1,
+top-r22,npf,GDS (delay cell ahead of reg_rst_n's reset bypass; sign-off slack +5.2 ps),11.8,0.0,14.8,,0,311554.1,

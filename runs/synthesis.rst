@@ -65,32 +65,32 @@ gives to the cells it adds::
      - ``npf_slice`` slice-r15
      - ``npf`` top-r17
      - ``npf_slice`` slice-r19
-     - ``npf`` top-r21
+     - ``npf`` top-r22
    * - synthesized logic and registers
      - 51,431
      - 14,556
      - 50,833
-     - 14,731
+     - 14,741
    * - logic remapped by timing repair
      - 2,904
      - 517
      - 3,528
-     - 209
+     - 190
    * - hold buffers
      - 13,588
      - 15,910
      - 4,436
-     - 8,056
+     - 8,552
    * - timing repair and slew buffers
      - 9,472
      - 21,436
      - 9,518
-     - 20,430
+     - 23,592
    * - port buffers
      - 1,220
      - 1,272
      - 1,230
-     - 1,383
+     - 1,386
    * - clock tree
      - 891
      - 604
@@ -105,10 +105,10 @@ gives to the cells it adds::
      - 79,766
      - 54,344
      - 70,219
-     - 45,189
+     - 48,841
 
-The release 1.1 layouts (slice-r19 and top-r21, commit 49b0fc4, runs/clock-r01.rst) place 466,503 cells for the block,
-against 532,940 in release 1.0. Their hold buffers fall from 97,438 to 34,672, because the trees are shorter and
+The release 1.1 layouts (slice-r19 and top-r22, runs/clock-r01.rst) place 470,155 cells for the block, against 532,940
+in release 1.0. Their hold buffers fall from 97,438 to 35,168, because the trees are shorter and
 better balanced, the scan chains follow the tree's leaves, and one delay cell stands for several buffers.
 
 Scan adds no cells of its own: every scanned flip-flop is swapped for the kit's scan flip-flop, which holds the

@@ -1,27 +1,29 @@
 Worst setup and hold paths of the final layouts
 ===============================================
 
-Release 1.1 (slice-r19, top-r21)
+Release 1.1 (slice-r19, top-r22)
 --------------------------------
 
 These are the ten worst setup paths at SS and the ten worst hold paths at FF of slice-r19,
-top-r21 and flat timing across both, from the routed layouts in ``build/`` at commit 49b0fc4
-(the layouts of the release 1.1 call). Each level was timed on its own database and the
-router's SPEF in func mode with propagated clocks, and flat timing on both final netlists and
-SPEFs, by ``flow/worst_paths.tcl`` (``WORST_PATHS_DELAY=min`` for hold), as under Running it
-below. The ten are the worst of all path groups together. Slacks are the flow's extraction,
-not sign-off's. The routed lengths of the nets on these paths were written but not tabled,
-and the paths were not taken apart into cell and wire delay as for release 1.0 below.
+top-r22 and flat timing across both, from the routed layouts in ``build/`` (slice-r19 as built
+at commit 49b0fc4, top-r22 with the reset delay cell of flow/npf/reset_delay.tcl). Each level
+was timed on its own database and the router's SPEF in func mode with propagated clocks, and
+flat timing on both final netlists and SPEFs, by ``flow/worst_paths.tcl``
+(``WORST_PATHS_DELAY=min`` for hold), as under Running it below. The ten are the worst of all
+path groups together. Slacks are the flow's extraction, not sign-off's. The routed lengths of
+the nets on these paths were written but not tabled, and the paths were not taken apart into
+cell and wire delay as for release 1.0 below.
 
 In the slice the ten worst setup paths are port paths: requests out to ``req_addr`` and
 returns in from ``rsp_data``, both at their budgets of 330 ps counted from the mean clock
-arrival, so they follow the routed repair's aim of 10 ps. At the top the east inputs into
-``u_east_ingress`` lead again, now at +39.5 ps, since the routed repair aims at 45 ps there.
-Flat, the worst path ends on a ray-record gate's enable inside each slice (+14.9 ps): a gate
-is clocked at its own clock pin, one level above its registers, so its enable has about
-35 ps less than a register's data. Hold is tightest on the register port's inputs into
-``u_reg_front`` (``reg_clk``, +15.1 ps), on the slice's configuration inputs and on short
-paths inside the ray records, all near the repair's margin of 15 ps.
+arrival, so they follow the routed repair's aim of 10 ps. At the top the east pop inputs
+into ``u_east_ingress`` and the slices' line outputs into the delivery merge lead, at +11.8
+and +13.6 ps; sign-off's extraction read the top's setup at +5.2 ps. Flat, the worst path
+ends on a ray-record gate's enable inside each slice (+14.9 ps): a gate is clocked at its own
+clock pin, one level above its registers, so its enable has about 35 ps less than a
+register's data. Hold is tightest on short paths from the return path into the request
+queues (+14.8 ps), on the register port's inputs into ``u_reg_front`` (``reg_clk``,
++15.1 ps) and on short paths inside the ray records, all near the repair's margin of 15 ps.
 
 .. list-table:: slice-r19, setup at SS
    :header-rows: 1
@@ -141,7 +143,7 @@ paths inside the ray records, all near the repair's margin of 15 ps.
      - ``replay_valid``
      - ``lookup_replay$_SDFF_PP0_``
 
-.. list-table:: top-r21, setup at SS
+.. list-table:: top-r22, setup at SS
    :header-rows: 1
 
    * - #
@@ -150,57 +152,57 @@ paths inside the ray records, all near the repair's margin of 15 ps.
      - from
      - to
    * - 1
-     - 39.5
+     - 11.8
      - ``clk``
-     - ``tu_push_entry[63]``
-     - ``u_east_ingress.push_entry[63]$_DFF_P_``
-   * - 2
-     - 41.2
-     - ``clk``
-     - ``tu_pop_valid``
+     - ``tu_pop_ray[7]``
      - ``u_east_ingress.east_wake[1]$_DFF_P_``
+   * - 2
+     - 13.6
+     - ``clk``
+     - ``u_slice_1``
+     - ``u_delivery.g_merge[7].g_data.data_q[42]$_DFF_P_``
    * - 3
-     - 42.3
+     - 16.2
      - ``clk``
-     - ``nc_rsp_data[96]``
-     - ``u_return_path.capture_data[96]$_DFF_P_``
+     - ``u_slice_0``
+     - ``u_delivery.g_merge[6].g_data.data_q[40]$_DFF_P_``
    * - 4
-     - 42.8
+     - 18.2
      - ``clk``
-     - ``tu_push_entry[40]``
-     - ``u_east_ingress.push_entry[40]$_DFF_P_``
+     - ``u_slice_1``
+     - ``u_delivery.g_merge[6].g_data.data_q[29]$_DFF_P_``
    * - 5
-     - 42.9
+     - 19.1
      - ``clk``
-     - ``tu_push_entry[51]``
-     - ``u_east_ingress.push_entry[51]$_DFF_P_``
+     - ``u_slice_0``
+     - ``u_delivery.g_merge[3].g_data.data_q[1]$_DFF_P_``
    * - 6
-     - 43.1
+     - 19.1
      - ``clk``
-     - ``nc_rsp_data[119]``
-     - ``u_return_path.capture_data[119]$_DFF_P_``
+     - ``u_slice_1``
+     - ``u_delivery.g_merge[6].g_data.data_q[24]$_DFF_P_``
    * - 7
-     - 43.2
+     - 19.6
      - ``clk``
-     - ``tu_push_entry[50]``
-     - ``u_east_ingress.push_entry[50]$_DFF_P_``
+     - ``u_slice_0``
+     - ``u_delivery.g_merge[1].g_data.data_q[57]$_DFF_P_``
    * - 8
-     - 43.2
+     - 19.9
      - ``clk``
-     - ``nc_rsp_data[87]``
-     - ``u_return_path.capture_data[87]$_DFF_P_``
+     - ``u_slice_0``
+     - ``u_delivery.g_merge[1].g_data.data_q[60]$_DFF_P_``
    * - 9
-     - 43.2
+     - 19.9
      - ``clk``
-     - ``tu_push_entry[38]``
-     - ``u_east_ingress.push_entry[38]$_DFF_P_``
+     - ``u_slice_0``
+     - ``u_delivery.g_merge[2].g_data.data_q[43]$_DFF_P_``
    * - 10
-     - 43.3
+     - 20.4
      - ``clk``
-     - ``nc_rsp_data[140]``
-     - ``u_return_path.capture_data[140]$_DFF_P_``
+     - ``u_slice_0``
+     - ``u_delivery.g_merge[1].g_data.data_q[59]$_DFF_P_``
 
-.. list-table:: top-r21, hold at FF
+.. list-table:: top-r22, hold at FF
    :header-rows: 1
 
    * - #
@@ -209,55 +211,55 @@ paths inside the ray records, all near the repair's margin of 15 ps.
      - from
      - to
    * - 1
+     - 14.8
+     - ``clk``
+     - ``u_return_path.rsp_valid[3]$_DFF_P_``
+     - ``g_request[5].u_request_queue.u_prefetch_fifo.g_entry[2].data[28]$_DFF_P_``
+   * - 2
      - 15.1
      - ``reg_clk``
      - ``reg_addr[5]``
      - ``u_reg_front.hold_addr[5]$_DFF_P_``
-   * - 2
-     - 15.2
-     - ``clk``
-     - ``u_return_path.rsp_valid[3]$_DFF_P_``
-     - ``g_request[5].u_request_queue.u_prefetch_fifo.g_entry[2].data[28]$_DFF_P_``
    * - 3
      - 15.2
      - ``reg_clk``
      - ``u_reg_front.u_core_reset_sync.stage[0]$_DFF_PN0_``
      - ``u_reg_front.u_core_reset_sync.stage[1]$_DFF_PN0_``
    * - 4
-     - 15.8
+     - 15.4
+     - ``clk``
+     - ``u_east_ingress.push_entry[28]$_DFF_P_``
+     - ``u_dispatch.slice_push_entry[44]$_DFF_P_``
+   * - 5
+     - 15.6
      - ``reg_clk``
      - ``reg_wdata[30]``
      - ``u_reg_front.hold_wdata[30]$_DFF_P_``
-   * - 5
+   * - 6
      - 16.4
      - ``reg_clk``
      - ``reg_addr[4]``
      - ``u_reg_front.hold_addr[4]$_DFF_P_``
-   * - 6
-     - 17.1
-     - ``clk``
-     - ``u_return_path.capture_data[63]$_DFF_P_``
-     - ``u_return_path.g_column[0].column_data[41]$_DFF_P_``
    * - 7
-     - 17.2
+     - 16.5
+     - ``clk``
+     - ``u_return_path.g_column[0].column_data[50]$_DFF_P_``
+     - ``u_return_path.capture_data[33]$_DFF_P_``
+   * - 8
+     - 16.9
      - ``clk``
      - ``u_return_path.capture_tag[3]$_DFF_P_``
      - ``u_return_path.g_column[0].column_tag[1]$_DFF_P_``
-   * - 8
-     - 17.5
-     - ``reg_clk``
-     - ``reg_wdata[29]``
-     - ``u_reg_front.hold_wdata[29]$_DFF_P_``
    * - 9
-     - 17.8
+     - 17.1
      - ``reg_clk``
      - ``reg_wdata[28]``
      - ``u_reg_front.hold_wdata[28]$_DFF_P_``
    * - 10
-     - 17.9
+     - 17.5
      - ``reg_clk``
-     - ``reg_wdata[18]``
-     - ``u_reg_front.hold_wdata[18]$_DFF_P_``
+     - ``reg_wdata[29]``
+     - ``u_reg_front.hold_wdata[29]$_DFF_P_``
 
 .. list-table:: flat, setup at SS
    :header-rows: 1
@@ -298,25 +300,25 @@ paths inside the ray records, all near the repair's margin of 15 ps.
      - ``u_slice_5/u_pending.g_entry[5].state_q[0]$_SDFFE_PP0P_``
      - ``u_slice_5/u_rays.g_ray[4].u_gate.u_icg``
    * - 7
-     - 21.5
+     - 18.5
      - ``clk``
-     - ``u_slice_0/u_rays.g_ray[36].index_q[3]$_DFFE_PP_``
-     - ``u_slice_0/u_issue.selected_held_slot[2]$_DFF_P_``
+     - ``u_slice_1/u_deliver.line_data[490]$_SDFF_PP0_``
+     - ``u_delivery.g_merge[7].g_data.data_q[42]$_DFF_P_``
    * - 8
+     - 21.1
+     - ``clk``
+     - ``tu_pop_ray[7]``
+     - ``u_east_ingress.east_wake[1]$_DFF_P_``
+   * - 9
      - 21.5
      - ``clk``
-     - ``u_slice_1/u_rays.g_ray[36].index_q[3]$_DFFE_PP_``
-     - ``u_slice_1/u_issue.selected_held_slot[2]$_DFF_P_``
-   * - 9
+     - ``u_slice_2/u_rays.g_ray[36].index_q[3]$_DFFE_PP_``
+     - ``u_slice_2/u_issue.selected_held_slot[2]$_DFF_P_``
+   * - 10
      - 21.5
      - ``clk``
      - ``u_slice_3/u_rays.g_ray[36].index_q[3]$_DFFE_PP_``
      - ``u_slice_3/u_issue.selected_held_slot[2]$_DFF_P_``
-   * - 10
-     - 21.5
-     - ``clk``
-     - ``u_slice_5/u_rays.g_ray[36].index_q[3]$_DFFE_PP_``
-     - ``u_slice_5/u_issue.selected_held_slot[2]$_DFF_P_``
 
 .. list-table:: flat, hold at FF
    :header-rows: 1
@@ -327,15 +329,15 @@ paths inside the ray records, all near the repair's margin of 15 ps.
      - from
      - to
    * - 1
+     - 14.8
+     - ``clk``
+     - ``u_return_path.rsp_valid[3]$_DFF_P_``
+     - ``g_request[5].u_request_queue.u_prefetch_fifo.g_entry[2].data[28]$_DFF_P_``
+   * - 2
      - 15.1
      - ``reg_clk``
      - ``reg_addr[5]``
      - ``u_reg_front.hold_addr[5]$_DFF_P_``
-   * - 2
-     - 15.2
-     - ``clk``
-     - ``u_return_path.rsp_valid[3]$_DFF_P_``
-     - ``g_request[5].u_request_queue.u_prefetch_fifo.g_entry[2].data[28]$_DFF_P_``
    * - 3
      - 15.2
      - ``reg_clk``
@@ -374,8 +376,8 @@ paths inside the ray records, all near the repair's margin of 15 ps.
    * - 10
      - 15.4
      - ``clk``
-     - ``u_slice_1/lookup_push_ray[0]$_DFF_P_``
-     - ``u_slice_1/u_pending.g_entry[0].data_q[13]$_DFF_P_``
+     - ``u_east_ingress.push_entry[28]$_DFF_P_``
+     - ``u_dispatch.slice_push_entry[44]$_DFF_P_``
 
 Release 1.0 (slice-r15, top-r13)
 --------------------------------
