@@ -1,6 +1,40 @@
 Sign-off report excerpts
 ========================
 
+Release 1.1 layouts
+-------------------
+
+Whole runs of each level on main's build, one after the other, each with ``--record`` (a release run cannot write the
+record), 25 December: ``signoff run signoff/npf_slice.toml -j 12 --record`` on slice-r19 (DEF ``1e2e7b794581``), then
+``signoff run signoff/npf.toml -j 12 --record`` on top-r22 (DEF ``f3f9efff50ac``), which took the slice's power from
+the slice's run::
+
+   PASS  slack        66 of 66 items passed, 290 s
+   PASS  drc          3 of 3 items passed, 1083 s
+           note: the deck ran on 78 of the die's 390 windows; --seed draws others
+           note: 61465 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  ir           2 of 2 items passed, 1371 s
+   PASS  clocks       15 of 15 items passed, 2253 s
+   SIGNOFF PASS npf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   PASS  slack        66 of 66 items passed, 231 s
+   PASS  clocks       24 of 24 items passed, 662 s
+   PASS  power        4 of 4 items passed, 696 s
+   PASS  ir           2 of 2 items passed, 1116 s
+   PASS  drc          3 of 3 items passed, 3274 s
+           note: the deck ran on 632 of the die's 3160 windows; --seed draws others
+           note: 361410 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS npf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures: slice setup +12.067 ps, hold +12.756 ps, 9.38 mW, IR drop 0.142%, port-register skew 20.6 ps, utilisation
+59.88%; top setup +5.193 ps, hold +13.468 ps (FF, ``u_return_path.rsp_valid[3]`` into a request queue), 69.50 mW,
+IR drop 0.512%, port-register skew 17.5 ps. The top's first whole run, on top-r21, failed removal in shift mode
+(runs/clock-r01.rst, section Sign-off), and was stopped before its DRC.
+
+Release 1.0
+-----------
+
 ``make signoff`` as one call on commit c9b6cb5, on the build folder of the runs below (every layout stage up to
 date, so nothing was rebuilt), 04:19 to 06:52 UTC on one machine, exit status 0. It ran the slice's whole sign-off
 run, the top's whole run and then the project's own checks, each at 10 jobs where it takes a count. Both runs ended in

@@ -1,19 +1,19 @@
 name,figure,value
 npf,bench_lines_per_kcycle,1000
 npf,bench_pop_to_line_cycles,6
-npf,cell_area_um2,6414.53
+npf,cell_area_um2,5862.05
 npf,core_area_um2,194348
 npf,die_area_um2,311554
 npf,excepted_endpoints,742
 npf,exceptions,20
-npf,hold_slack_ns,0.01367
+npf,hold_slack_ns,0.013468
 npf,max_delays_ns,14.166
 npf,period_ns,0.833
-npf,power_mw,71.4673
-npf,setup_slack_ns,0.004343
+npf,power_mw,69.4998
+npf,setup_slack_ns,0.005193
 npf,synth_cells,14860
 npf,timed_endpoints,51024
-npf,wire_length_um,1.46367e+06
+npf,wire_length_um,1.4533e+06
 npf_slice,bench_lines_per_kcycle,1000
 npf_slice,bench_pop_to_line_cycles,6
 npf_slice,cell_area_um2,8835.52
