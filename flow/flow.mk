@@ -59,7 +59,7 @@ $(FLOW_LEVELS:%=build/%/placed.def): build/%/placed.def: build/%/placed.odb
 # clock tree, routing and the final layout
 # The stages after placement restart from the tree when only their own hooks change; the
 # placed stage's results stay in the work folder.
-FLOW_ROUTE_INPUTS = flow/clock_pre.tcl flow/cts_post.tcl flow/eco.tcl flow/gds_fixed_time.py
+FLOW_ROUTE_INPUTS = flow/clock_pre.tcl flow/cts_post.tcl flow/eco.tcl flow/vt_recover.tcl flow/gds_fixed_time.py
 FINAL_FILES = final.odb final.def final.gds final.v final.spef
 $(FLOW_LEVELS:%=route-%): route-%: $(addprefix build/%/,$(FINAL_FILES))
 
