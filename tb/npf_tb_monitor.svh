@@ -68,8 +68,16 @@
     pop_ready_mid_valid = 1;
   end
 
+  // rst_n as its own process last saw it, and the time of its last assertion
+  logic rst_n_seen = 1;
+  realtime rst_asserted_ns = -1.0;
+
   always @(rst_n) begin
     rst_changed = 1;
+    rst_n_seen = rst_n;
+    if (!rst_n) begin
+      rst_asserted_ns = $realtime;
+    end
   end
 
   always @(negedge rst_n) begin
@@ -161,7 +169,12 @@
     longint c;
     bit push_taken;
     bit pop_taken;
+    bit rst_n_cycle;
     c = cycle;
+
+    // An edge in the time step that asserts rst_n may see rst_n low before the asynchronous clear has acted,
+    // so its outputs are judged as those of a cycle out of reset.
+    rst_n_cycle = rst_n || rst_n_seen || rst_asserted_ns == $realtime;
 
     // outputs are judged once the reset has acted for a few edges
     if (!rst_n && reset_edges < 3) begin
@@ -182,7 +195,7 @@
       end
 
       // readies around a reset of the clk domain
-      if (!rst_n) begin
+      if (!rst_n_cycle) begin
         if (tu_push_ready || tu_pop_ready || nc_req_valid || tu_line_valid) begin
           fail("tu_push_ready, tu_pop_ready, nc_req_valid or tu_line_valid high while rst_n is asserted");
         end
