@@ -6,7 +6,7 @@ LEVELS := npf_slice npf
 include tools/rules.mk
 -include flow/flow.mk
 
-.PHONY: all model bench shares ci clean bumps signoff handoff handoff-views report-inputs-bad
+.PHONY: all model bench bench-lanes shares ci clean bumps signoff handoff handoff-views report-inputs-bad
 
 all: synth
 
@@ -15,6 +15,9 @@ model:
 
 bench:
 	signoff run signoff/npf.toml --only lock,design,bench --out build/signoff/npf.bench
+
+bench-lanes:
+	bash scripts/bench_lanes.sh build/bench_lanes
 
 shares: synth
 	python3 scripts/netlist_shares.py build/npf_slice/synth.v --top npf_slice

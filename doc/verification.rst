@@ -278,6 +278,23 @@ demand queue, write buffer and slot lists. They run in this order, with 1,000 cy
    * - C = 4, D = 4: every bank of slice 2 filled twice, four entries on each of its 64 rays with the lines held back,
        then returned and popped
      - In both fills every entry is requested within 1,000 cycles of its push and every pop gets its own line.
+   * - C = 2, D = 8: ray 0 of slice 0 five deep with the lines of its top two entries held, the node cache stalled
+       behind ten prefetches of bank 1, then C = 3, so that the lane of bank 0 offers the third entry and waits, and
+       C = 1 before the node cache takes the requests. The same on ray 258 of slice 4 (bank 2, with the prefetches
+       of bank 3) and C = 2 at the end.
+     - The third entry is not requested, and a push to ray 12 (slice 4: ray 270) of the same lane is prefetched 11
+       edges after it.
+   * - C = 1, then C = 2 under a lane's offer of ray 64's lower entry, while the ray's pop of a new top waits behind
+       two demands for the demand queue. One request leaves, the ray's demand takes the second credit and its line is
+       held back.
+     - A push to ray 76 of the same lane is requested within 400 cycles while the demand's line is held.
+   * - C = 4, D = 4: rays 192 to 207 of slice 3 for 1,500 cycles, a pop and a push each with probability 0.7 a
+       cycle, stacks at most 8 deep, 30% of the pushes to the ray popped in the same cycle, every line returned 9
+       cycles after its request. The rays are four of each bank, so that a forced bank seldom stops a token.
+     - Every pop is delivered at most 124 cycles after its line is back (after the return, or after the pop when the
+       line was back first). Eight replay tokens, seven cycles apart, with the pipeline from the return to the
+       slice's request and from the token to ``tu_line_valid`` give 68 cycles, and a second round of eight allows
+       for tokens that a forced bank stops.
 
 Running the testbench
 ---------------------
@@ -292,6 +309,10 @@ and then the testbench. The includes of ``tb/npf_tb.sv`` are relative to the roo
 
 The macro models refer to ``npf_tb_pkg``, so every build that uses them needs ``tb/npf_tb_pkg.sv``. ``+trace`` prints
 every register transfer, request, return, push and pop.
+
+The slice must work at every ``LANES`` value from 2 to 4. ``make bench-lanes`` runs the sign-off command's bench of
+the top at ``LANES`` = 2 and 3 (``scripts/bench_lanes.sh``), each on a copy of the RTL under ``build/bench_lanes``
+whose parameter default is changed, since the bench may not override parameters.
 
 Power checks
 ------------

@@ -181,7 +181,8 @@ module npf_tb;
     case (name)
       "cases": limit = 30000;
       "regs", "resets_min": limit = 24000;
-      "workload", "latency": limit = 16000;
+      "workload": limit = 26000;
+      "latency": limit = 16000;
       "backpressure", "errors": limit = 10000;
       default: limit = 8000;
     endcase

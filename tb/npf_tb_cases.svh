@@ -1023,6 +1023,236 @@
     fill_banks(rays);
   endtask
 
+  // rays of the bank after the given one, which shares no lane with it at 2 to 4 lanes for banks 0 to 2
+  function automatic void lane_fillers(int slice, int bank, int first, int count, ref int fillers [$]);
+    for (int k = 0; k < count; k++) begin
+      fillers.push_back(bank_ray(slice, (bank + 1) % 4, first + k));
+    end
+  endfunction
+
+  // A lane offers a ray's entry while the slice has no prefetch credit, and the credit limit is lowered
+  // under the waiting offer to the lines that the ray holds or fewer. Another ray of the lane then pushes
+  // an entry, which must be prefetched with the latency of an idle block.
+  task automatic case_lowered_limit_offer(int slice, int bank, int limit);
+    int owner;
+    int other;
+    int fillers [$];
+    logic [63:0] entries [$];
+    logic [63:0] filler_entries [$];
+    logic [63:0] entry;
+    owner = bank_ray(slice, bank, 0);
+    other = bank_ray(slice, bank, 3);
+    lane_fillers(slice, bank, 1, 10, fillers);
+    set_register(ADDR_SCAN_DISTANCE, 8);
+    set_register(ADDR_CREDIT_LIMIT, 2);
+    wait_quiet(20);
+
+    // the owner holds the lines of its top two entries
+    fill_ray(owner, 5, entries);
+    wait_returned(entries[4][63:16], 400);
+    wait_returned(entries[3][63:16], 400);
+    wait_quiet(20);
+
+    // prefetches of the next bank fill the output buffer and the prefetch queue
+    u_nc.ready_percent = 0;
+    foreach (fillers[k]) begin
+      fill_ray(fillers[k], 1, filler_entries);
+    end
+    wait_cycles(60);
+
+    // a third credit lets the owner's lane offer its third entry, which waits for a queue credit
+    set_register(ADDR_CREDIT_LIMIT, 3);
+    wait_cycles(30);
+    set_register(ADDR_CREDIT_LIMIT, limit);
+    u_nc.ready_percent = 100;
+    wait_quiet(20);
+    wait_cycles(20);
+
+    entry = new_entry();
+    push_now(other, entry);
+    time_rise(TIMED_FREE_CREDIT, other, entry[63:16], last_push[other]);
+    wait_quiet(20);
+    expect_requests(entries[2], 0, $sformatf("credit limit lowered to %0d under an offer", limit));
+
+    set_register(ADDR_CREDIT_LIMIT, 4);
+    set_register(ADDR_SCAN_DISTANCE, 4);
+    fillers.push_back(owner);
+    fillers.push_back(other);
+    drain_rays(fillers);
+  endtask
+
+  // The same with the ray's own demand taking its last credit under the offer: the demand's line is held
+  // back, and another ray of the lane must still be prefetched meanwhile.
+  task automatic case_demand_under_offer(int slice, int bank);
+    int owner;
+    int other;
+    int fillers [$];
+    int demanders [$];
+    logic [63:0] entries [$];
+    logic [63:0] filler_entries [$];
+    logic [63:0] top;
+    logic [63:0] entry;
+    owner = bank_ray(slice, bank, 0);
+    other = bank_ray(slice, bank, 3);
+    lane_fillers(slice, bank, 1, 10, fillers);
+    lane_fillers(slice, bank, 11, 2, demanders);
+    set_register(ADDR_SCAN_DISTANCE, 8);
+    set_register(ADDR_CREDIT_LIMIT, 1);
+    wait_quiet(20);
+
+    // the owner holds the line of its upper entry
+    fill_ray(owner, 2, entries);
+    wait_returned(entries[1][63:16], 400);
+    wait_quiet(20);
+
+    // no prefetch credit left, then two demands fill the demand queue
+    u_nc.ready_percent = 0;
+    foreach (fillers[k]) begin
+      fill_ray(fillers[k], 1, filler_entries);
+    end
+    wait_cycles(60);
+    foreach (demanders[k]) begin
+      fill_ray(demanders[k], 1, filler_entries);
+    end
+    wait_cycles(10);
+    foreach (demanders[k]) begin
+      pop_now(demanders[k]);
+    end
+
+    // the owner's pop of a new top waits for a demand credit
+    top = new_entry();
+    push_now(owner, top);
+    wait_cycles(10);
+    pop_now(owner);
+    wait_cycles(20);
+
+    // a second credit lets the lane offer the owner's lower entry, then one request leaves and the
+    // owner's demand takes that credit
+    set_register(ADDR_CREDIT_LIMIT, 2);
+    wait_cycles(30);
+    u_nc.hold(top[63:16]);
+    @(negedge clk);
+    wait_ns(clk_period_ns / 4.0);
+    u_nc.ready_percent = 100;
+    @(negedge clk);
+    wait_ns(clk_period_ns / 4.0);
+    u_nc.ready_percent = 0;
+    wait_cycles(40);
+    u_nc.ready_percent = 100;
+    wait_requested(top[63:16], 200);
+    if (!addr_requests.exists(top[63:16])) begin
+      fail($sformatf("demand of ray %0d for %h not requested", owner, top));
+    end
+    wait_cycles(60);
+
+    entry = new_entry();
+    push_now(other, entry);
+    wait_requested(entry[63:16], 400);
+    if (!addr_requests.exists(entry[63:16])) begin
+      fail($sformatf("entry %h of ray %0d, whose credit is free, not requested within 400 cycles while the demand of ray %0d in its lane is held",
+                     entry, other, owner));
+    end
+    u_nc.release_at(top[63:16], cycle + 2);
+    wait_all_delivered();
+
+    set_register(ADDR_CREDIT_LIMIT, 4);
+    set_register(ADDR_SCAN_DISTANCE, 4);
+    fillers.push_back(owner);
+    fillers.push_back(other);
+    drain_rays(fillers);
+  endtask
+
+  // A pop whose line is back waits for seven other pending entries at most, and its slice gets a replay
+  // token every 7 cycles (a decision, then REPLAY_HOLDOFF). From the return: 3 cycles to the slice, 1 to
+  // replay_request, 1 to the ingress sample, up to 6 of a holdoff, 7 tokens of 7 cycles, the token's own
+  // cycle and 7 to tu_line_valid, 68 in all. A token that meets a forced bank does nothing, so a second
+  // round of eight tokens is allowed for.
+  localparam int REPLAY_WAIT_LIMIT = 68 + 8 * 7;
+
+  bit replay_watch = 0;
+  int replay_wait_longest = 0;
+
+  always @(negedge clk) begin
+    if (replay_watch && tu_line_valid && model.waiting[tu_line_ray]) begin
+      int ray;
+      logic [47:0] address;
+      longint since;
+      ray = int'(tu_line_ray);
+      address = model.waiting_entry[ray][63:16];
+      since = model.waiting_cycle[ray];
+      if (addr_returned.exists(address) && addr_returned[address] > since) begin
+        since = addr_returned[address];
+      end
+      if (cycle - since > replay_wait_longest) begin
+        replay_wait_longest = int'(cycle - since);
+      end
+      if (cycle - since > REPLAY_WAIT_LIMIT) begin
+        fail($sformatf("pop of ray %0d in cycle %0d delivered %0d cycles after its line was back in cycle %0d, limit %0d",
+                       ray, model.waiting_cycle[ray], cycle - since, since, REPLAY_WAIT_LIMIT));
+      end
+    end
+  end
+
+  // sixteen rays of one slice, a push and a pop in most cycles, every line back after 9 cycles
+  task automatic case_replay_under_load(int slice, int cycles);
+    int rays [$];
+    longint stop;
+    for (int index = 0; index < 16; index++) begin
+      rays.push_back(bank_ray(slice, index % 4, index / 4));
+    end
+    set_register(ADDR_CREDIT_LIMIT, 4);
+    set_register(ADDR_SCAN_DISTANCE, 4);
+    wait_quiet(20);
+    u_nc.delay_min = 9;
+    u_nc.delay_max = 9;
+    replay_wait_longest = 0;
+    measure_enabled = 0;
+    replay_watch = 1;
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      int pop_ray;
+      int push_ray;
+      int poppable [$];
+      @(negedge clk);
+      pop_ray = -1;
+      push_ray = -1;
+      poppable.delete();
+      foreach (rays[i]) begin
+        if (model.depth[rays[i]] > 0 && !model.waiting[rays[i]]) begin
+          poppable.push_back(rays[i]);
+        end
+      end
+      if (poppable.size() > 0 && chance(70)) begin
+        pop_ray = poppable[random_range(0, poppable.size() - 1)];
+      end
+      if (chance(70)) begin
+        if (pop_ray >= 0 && chance(30)) begin
+          push_ray = pop_ray;
+        end else begin
+          push_ray = rays[random_range(0, 15)];
+        end
+        if (model.depth[push_ray] - (push_ray == pop_ray && tu_pop_ready ? 1 : 0) >= 8) begin
+          push_ray = -1;
+        end
+      end
+      tu_pop_valid = pop_ray >= 0;
+      tu_pop_ray = pop_ray >= 0 ? 9'(pop_ray) : 9'(rays[0]);
+      tu_push_valid = push_ray >= 0;
+      tu_push_ray = push_ray >= 0 ? 9'(push_ray) : 9'(rays[0]);
+      tu_push_entry = new_entry();
+    end
+    @(negedge clk);
+    tu_pop_valid = 0;
+    tu_push_valid = 0;
+    drain_rays(rays);
+    measure_enabled = 1;
+    replay_watch = 0;
+    $display("npf_tb: replay under load in slice %0d: longest wait after the line was back %0d cycles (limit %0d)",
+             slice, replay_wait_longest, REPLAY_WAIT_LIMIT);
+    u_nc.delay_min = 1;
+    u_nc.delay_max = 20;
+  endtask
+
   // the slice's sign-off runs the workload alone, so the workload ends with these cases
   task automatic run_workload_cases();
     pop_age_limit = 1000;
@@ -1044,6 +1274,10 @@
     case_write_buffer(1, 48, 52, 56, 0);
     case_demand_stalled(5);
     case_slice_fill(2);
+    case_lowered_limit_offer(0, 0, 1);
+    case_lowered_limit_offer(4, 2, 2);
+    case_demand_under_offer(1, 0);
+    case_replay_under_load(3, 1500);
   endtask
 
   task automatic run_cases();
