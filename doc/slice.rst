@@ -230,9 +230,11 @@ so a lane with two busy macros alternates between them.
      - ``req_*`` from the request output register.
 
 An offer is dropped when its ray has a push or pop lookup in the read cycle or any later cycle up to issue, whatever the
-issue stage does in that cycle. It waits while its ray is touched. A cleared slice enable drops offers and stops the
-lane. The lane's clock gate is enabled from a register that is set while the lane has an eligible ray, a pick or an
-offer.
+issue stage does in that cycle. It waits while its ray is touched. It is also dropped when its view, registered in an
+untouched cycle, shows neither a free credit nor a held line below its candidate, since it could issue only after a
+change of its ray or of the settings. The lane then reads its other rays, and the ray is picked again once it is
+eligible. A cleared slice enable drops offers and stops the lane. The lane's clock gate is enabled from a register that
+is set while the lane has an eligible ray, a pick or an offer.
 
 Issue and slot allocation
 -------------------------

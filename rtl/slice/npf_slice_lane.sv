@@ -105,6 +105,7 @@ module npf_slice_lane
   logic [47:0]             offer_address_q;
   logic                    offer_hit_now;
   logic                    offer_drop;
+  logic                    offer_blocked;
   logic                    offer_leaving;
   logic                    pick_hit_now;
   logic [12:0]             pick_view;
@@ -146,7 +147,10 @@ module npf_slice_lane
   assign pick_hit_now = member_hit[pick];
   assign offer_ray = ray_of[offer_member];
   assign offer_hit_now = member_hit[offer_member];
-  assign offer_drop = offer_valid && (offer_stale || offer_hit_now || !cfg_enable);
+  // An offer whose ray has neither a free credit nor a held line to give way can issue only
+  // after a change of the ray, which may never come, so it leaves the lane.
+  assign offer_blocked = view_fresh && !member_touched[offer_member] && !offer_credit && !offer_takeover;
+  assign offer_drop = offer_valid && (offer_stale || offer_hit_now || !cfg_enable || offer_blocked);
   assign offer_leaving = granted || offer_drop;
   assign read = pick_live && !pop_target[read_ray[1:0]] && (!offer_valid || offer_leaving);
   assign pick_update = !pick_valid || read || !pick_live;
