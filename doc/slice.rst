@@ -201,9 +201,14 @@ its bank and slot. A demand entry becomes waiting when its demand issues.
 ``replay_request`` is a register loaded with the OR of the next state's ready bits, so it falls at the end of the
 lookup that delivers the last ready entry. It is formed from the current ready bits, the arrivals, a replay that frees
 the only ready entry and a pop that allocates a ready entry, because no other event makes an entry ready or not
-ready. A replay token takes the lowest ready entry. The line is taken from the write buffer when an entry that waits
-for its bank holds the entry's slot, other than the older entry of a full buffer, and read from the bank otherwise. A
-forced bank makes the token do nothing. The delivery runs on the pop schedule with the kept entry.
+ready.
+
+A replay token takes the next ready entry after the one replayed last, in rotation over the eight entries, so at most
+seven other entries are replayed ahead of a ready one. A 3-bit pointer holds the entry replayed last and starts at entry
+7, so the first token after reset takes the lowest ready entry. The line is taken from the write buffer when an entry
+that waits for its bank holds the entry's slot, other than the older entry of a full buffer, and read from the bank
+otherwise. A token that must read a forced bank does nothing, and the next token takes the same entry. The delivery
+runs on the pop schedule with the kept entry.
 
 Scan lanes
 ----------
@@ -374,7 +379,7 @@ Flip-flops
    * - line store (return input register 549, write buffer 1,061)
      - 1,610
    * - pending table
-     - 641
+     - 644
    * - delivery (read stage 21, output register 583, timer 35)
      - 639
    * - scan lanes (4 x 81)
@@ -388,9 +393,9 @@ Flip-flops
    * - input registers and slice control
      - 236
    * - total
-     - 7,562
+     - 7,565
 
-At ``LANES = 2`` the total is 7,405. A lane costs little because each ray forms its own prefetch view. The slice's
+At ``LANES = 2`` the total is 7,408. A lane costs little because each ray forms its own prefetch view. The slice's
 eight scan chains hold at most 1,000 flip-flops each, and the total is kept below 7,900 to leave a margin.
 
 Size and timing estimate

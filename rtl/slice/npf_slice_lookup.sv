@@ -164,7 +164,7 @@ module npf_slice_lookup
   assign push_commit = push_valid && !push_level[3];
   assign push_index = push_level[2:0];
 
-  // replay of the lowest ready pending entry
+  // replay of the pending entry that the table chose
   assign replay_take = replay_valid && ready_any;
   assign replay_bank = ready_ray[1:0];
   assign replay_buffer[0] = buffer_deliverable[0] && buffer_bank[0] == replay_bank && buffer_slot[0] == ready_slot;

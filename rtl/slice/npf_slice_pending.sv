@@ -56,22 +56,49 @@ module npf_slice_pending
   logic                     replay_next;
   logic [PENDING-1:0]       used;
   logic                     space;
+  logic [2:0]               replay_pointer;
+  logic                     ready_upper;
+  logic [2:0]               ready_lower_index;
+  logic [2:0]               ready_upper_index;
 
-  // free entry for the next pop without its line, and the ready entry a replay takes
+  // free entry for the next pop without its line
   always_comb begin
     space = 1'b0;
     alloc_index = '0;
-    ready_any = 1'b0;
-    ready_index = '0;
     for (int i = PENDING - 1; i >= 0; i--) begin
       if (state[i] == PEND_FREE) begin
         space = 1'b1;
         alloc_index = 3'(i);
       end
+    end
+  end
+
+  // A replay takes the next ready entry after the one replayed last, so that under load a
+  // ready entry waits for seven others at most.
+  always_comb begin
+    ready_any = 1'b0;
+    ready_upper = 1'b0;
+    ready_lower_index = '0;
+    ready_upper_index = '0;
+    for (int i = PENDING - 1; i >= 0; i--) begin
       if (state[i] == PEND_READY) begin
         ready_any = 1'b1;
-        ready_index = 3'(i);
+        ready_lower_index = 3'(i);
+        if (3'(i) > replay_pointer) begin
+          ready_upper = 1'b1;
+          ready_upper_index = 3'(i);
+        end
       end
+    end
+    ready_index = ready_upper ? ready_upper_index : ready_lower_index;
+  end
+
+  // a token that a forced bank stops leaves the turn with its entry
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_pointer <= 3'(PENDING - 1);
+    end else if (replay_deliver) begin
+      replay_pointer <= ready_index;
     end
   end
 
