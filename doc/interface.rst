@@ -292,14 +292,15 @@ addresses read 0 and ignore writes, and their transfers are acknowledged as usua
      - [2:0]
      - RW
      - 4
-     - Lines a ray may hold or have requested. A written value below 1 reads back as 1 and one above 4 as 4.
+     - Lines a ray may hold or have requested. The whole 32-bit written word is saturated, so a value below 1 reads
+       back as 1 and one above 4 as 4 (a write of 8 reads back as 4).
    * - 0x08
      - ``SCAN_DISTANCE``
      - [3:0]
      - RW
      - 4
-     - Entries, from the top down, that the prefetch examines. A written value below 1 reads back as 1 and one above 8
-       as 8.
+     - Entries, from the top down, that the prefetch examines. The whole 32-bit written word is saturated, so a value
+       below 1 reads back as 1 and one above 8 as 8 (a write of 16 reads back as 8).
    * - 0x0C
      - ``STATUS``
      - [2:0]
@@ -381,8 +382,9 @@ Outcomes where requests meet
      - One request a cycle leaves the block; demand requests go before prefetches, slices take turns, and a waiting
        prefetch goes out after four demand requests in a row. The order is otherwise free.
    * - Register write in mid-traffic
-     - Takes effect between two cycles; no transfer is lost or repeated. A lowered credit limit or a cleared slice
-       enable removes no line.
+     - Takes effect between two cycles; no transfer is lost or repeated. Requests already issued, and entries already
+       read, can still leave after the change, also prefetches of a slice whose enable was cleared. A lowered credit
+       limit or a cleared slice enable removes no line.
    * - A return to a slot that is not waiting
      - Dropped and counted.
    * - A protocol error and a clearing write of ``STATUS`` in one cycle

@@ -144,7 +144,8 @@ The lookup outcome depends on the state of the matching record.
      - Pending entry needing a demand.
 
 A freed slot goes back to the bank's free list one cycle after the lookup. ``pend_credit`` pulses in k+4 for a pop
-that leaves no pending entry (delivered or dropped as an error) and for every replay delivery.
+that leaves no pending entry (delivered or dropped as an error) and for every replay delivery. Each protocol error
+pulses its output (``err_push_full``, ``err_pop_empty`` or ``err_pop_early``) for one cycle in k+4.
 
 A push is looked up in the same cycle as a pop. Its depth is taken after a same-cycle pop of the ray, so the pushed
 entry takes the row that the pop read. The push write register is loaded at the end of the lookup and writes the macro
@@ -353,7 +354,10 @@ Rules decided in the slice
 - A prefetch is also allowed to take over a held line when the credits in use exceed a lowered limit. The number of
   lines then does not grow.
 - A candidate, a demand and a view wait one cycle after any change of their ray.
-- A setting change takes effect two cycles after the ports show it.
+- A setting change takes effect two cycles after the ports show it. Requests that the slice issued before then still
+  leave through the top, also prefetches of a slice whose enable was cleared. An entry that a lane read before the
+  change can still be requested after it, also beyond a lowered scan distance, unless a cleared enable drops its offer
+  or its ray is left with neither a free credit nor a held line to give way.
 - After a slot returns to a bank, that bank's first-free register is computed again in the next cycle.
 
 Assertions

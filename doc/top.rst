@@ -132,10 +132,11 @@ Ray numbers 384 to 511 decode to no slice and are lost. The delivery merge has n
 is taken a cycle and every slice has the same latency, at most one slice is valid in a cycle, and an assertion in
 ``npf_delivery`` checks it.
 
-The merge register and the east output register stay clocked for one cycle after their last valid line and while
-their reset copy is asserted. They then load the zeros that the slices drive, so the line outputs are zero whenever
-``tu_line_valid`` is low, except in the first cycles of a reset, when ``tu_line_valid`` has already been cleared and the
-registers are emptied over the next edges. This relies on every slice driving zeros on ``line_*`` while its
+The merge register stays clocked for one cycle after its last valid line and while its reset copy is asserted, and then
+loads the zeros that the slices drive. The east output register stays clocked for one cycle after its last valid line
+and while the output of the ``rst_n`` synchronizer is low, and the first edge of a reset clears it. The line outputs are
+therefore zero whenever ``tu_line_valid`` is low, except from the assertion of ``rst_n`` to the next rising edge of
+``clk``, when they may still hold the last line. This relies on every slice driving zeros on ``line_*`` while its
 ``line_valid`` is low, in reset too.
 
 Replay tokens

@@ -403,11 +403,10 @@ What is not checked here
 The testbench sees only the ports, so the following are left to other checks: that no two slices drive the delivery
 merge in one cycle, the clock gating ratio, the floorplan findings (R9, R11) and the power figures (R10, section Power checks). The full-load run keeps stacks at most
 four deep, because deeper stacks with C = 4 need more than one request a cycle. Stacks deeper than C are covered by the
-directed case above. ``CREDIT_LIMIT`` and ``SCAN_DISTANCE`` are written only with their unused bits at 0, since the
-specification does not say whether saturation applies to the field or to the whole written word. The exact cycle of a
-register write, and so the same-cycle rules of ``STATUS`` and ``DROPPED_RETURNS``, cannot be seen at the ports: the
-checks accept any cycle of the transfer. The count of ``DROPPED_RETURNS`` is not driven to its saturation at 0xFFFF,
-which would take 65,535 cycles.
+directed case above. ``CREDIT_LIMIT`` and ``SCAN_DISTANCE`` are written only with values that fit their fields, so
+the saturation of a larger written word is not checked. The exact cycle of a register write, and so the same-cycle
+rules of ``STATUS`` and ``DROPPED_RETURNS``, cannot be seen at the ports: the checks accept any cycle of the transfer.
+The count of ``DROPPED_RETURNS`` is not driven to its saturation at 0xFFFF, which would take 65,535 cycles.
 
 The slice clock gate and the delivery stage's gates are checked on the RTL by two assertions of the design
 (``slice_clock_stops`` and ``delivery_clock_stops``): the slice clock must stop once the slice has held no stack
