@@ -1253,6 +1253,65 @@
     u_nc.delay_max = 20;
   endtask
 
+  // Every bank of the slice keeps one ray's prefetched line, so that its first free slot is taken and not given
+  // back. A second ray of the bank must still be prefetched with the latency of an idle block, and a third ray's
+  // pop, with prefetch off, requested with the demand latency.
+  task automatic case_next_free_slot(int slice);
+    int rays [$];
+    int delay_min;
+    int delay_max;
+    logic [63:0] entry;
+    logic [63:0] entries [$];
+    delay_min = u_nc.delay_min;
+    delay_max = u_nc.delay_max;
+    u_nc.delay_min = 1;
+    u_nc.delay_max = 1;
+    wait_quiet(20);
+
+    // one line in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      rays.push_back(bank_ray(slice, bank, 13));
+      entry = new_entry();
+      entries.push_back(entry);
+      push_now(rays[bank], entry);
+    end
+    foreach (entries[k]) begin
+      wait_returned(entries[k][63:16], 100);
+    end
+    wait_cycles(10);
+
+    // prefetch into the next slot
+    for (int bank = 0; bank < 4; bank++) begin
+      int ray;
+      ray = bank_ray(slice, bank, 14);
+      rays.push_back(ray);
+      entry = new_entry();
+      push_now(ray, entry);
+      time_rise(TIMED_FREE_CREDIT, ray, entry[63:16], last_push[ray]);
+      wait_returned(entry[63:16], 100);
+    end
+
+    // demands with two slots of each bank taken
+    set_register(ADDR_SLICE_ENABLE, 32'h3F & ~(32'(1) << slice));
+    wait_cycles(20);
+    for (int bank = 0; bank < 4; bank++) begin
+      int ray;
+      ray = bank_ray(slice, bank, 15);
+      rays.push_back(ray);
+      entry = new_entry();
+      script_push(cycle + 1, ray, entry);
+      script_pop(cycle + 2, ray);
+      run_script();
+      time_rise(TIMED_DEMAND, ray, entry[63:16], last_touch[ray]);
+      wait_delivered(ray);
+    end
+
+    set_register(ADDR_SLICE_ENABLE, 32'h3F);
+    u_nc.delay_min = delay_min;
+    u_nc.delay_max = delay_max;
+    drain_rays(rays);
+  endtask
+
   // the slice's sign-off runs the workload alone, so the workload ends with these cases
   task automatic run_workload_cases();
     pop_age_limit = 1000;
@@ -1278,6 +1337,7 @@
     case_lowered_limit_offer(4, 2, 2);
     case_demand_under_offer(1, 0);
     case_replay_under_load(3, 1500);
+    case_next_free_slot(5);
   endtask
 
   task automatic run_cases();
