@@ -295,10 +295,10 @@ demand queue, write buffer and slot lists. They run in this order, with 1,000 cy
        line was back first). Eight replay tokens, seven cycles apart, with the pipeline from the return to the
        slice's request and from the token to ``tu_line_valid`` give 68 cycles, and a second round of eight allows
        for tokens that a forced bank stops.
-   * - Slice 5, every line returned 1 cycle after its request: one ray of each line bank (rays 372 to 375) pushes an
-       entry whose line is returned and kept, so that the bank's first free slot is taken. Then a second ray of each
-       bank (rays 376 to 379) pushes an entry, and with the slice's ``SLICE_ENABLE`` bit cleared a third (rays 380 to
-       383) pushes an entry and pops it in the next cycle.
+   * - Slice 0, then slice 5, every line returned 1 cycle after its request: one ray of each line bank (rays 52 to 55,
+       372 to 375) pushes an entry whose line is returned and kept, so that the bank's first free slot is taken. Then
+       a second ray of each bank (rays 56 to 59, 376 to 379) pushes an entry, and with the slice's ``SLICE_ENABLE`` bit
+       cleared a third (rays 60 to 63, 380 to 383) pushes an entry and pops it in the next cycle.
      - Each second ray's entry is requested 11 edges after its push and each pop's demand 10 edges after the pop,
        with no other request offered meanwhile.
 

@@ -1337,6 +1337,8 @@
     case_lowered_limit_offer(4, 2, 2);
     case_demand_under_offer(1, 0);
     case_replay_under_load(3, 1500);
+    // the slice's own sign-off places its mutants in u_slice_0
+    case_next_free_slot(0);
     case_next_free_slot(5);
   endtask
 
