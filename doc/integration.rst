@@ -153,8 +153,8 @@ The two clocks are asynchronous to each other. The timing views include the bloc
 and give it at each clock pin as its minimum and maximum clock tree path, here at a 40 ps transition on the pin. The
 mean arrival over the block's registers, the slices' registers included, is that of the flat clock arrival check
 (``make clock-arrival``, nominal, with the ``BUFx4_ASAP7_75t_R`` driver of the functional constraints). The tolerance
-covers every register of the block. These figures changed with release 1.1. Release 1.0's mean at SS was 832 ps, and
-its clock pin stood at x = 263.1 um.
+covers every register of the block. These figures changed after release 1.0, whose mean at SS was 832 ps, and whose
+clock pin stood at x = 263.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -166,26 +166,26 @@ its clock pin stood at x = 263.1 um.
      - ``reg_clk`` min / max (ps)
    * - SS
      - ``npf_slow.lib``
-     - 564 / 635
-     - 614 +- 26
-     - 125 / 140
+     - 532 / 609
+     - 584 +- 29
+     - 131 / 143
    * - TT
      - ``npf_typical.lib``
-     - 434 / 486
-     - 469 +- 21
-     - 94 / 108
+     - 415 / 473
+     - 449 +- 23
+     - 98 / 110
    * - FF
      - ``npf_fast.lib``
-     - 358 / 405
-     - 386 +- 17
-     - 76 / 90
+     - 343 / 395
+     - 373 +- 21
+     - 79 / 91
 
 The chip's tree must reach ``clk`` and ``reg_clk`` earlier than the chip's registers at the block's ports by the
 block's insertion delay, so that the registers on both sides of a port are clocked together. A clock tree tool does so
 when it takes each pin as a sink with the view's clock tree path delays. At SS the ``clk`` insertion delay is about
 three quarters of a period. A tree that ends at the pins without this offset clocks the block's registers that much
 later than the chip's, which fails hold on the inputs and setup on the outputs. A chip balanced for release 1.0 must
-be balanced again: its offset is about 220 ps larger than release 1.1 needs at SS.
+be balanced again: its offset is about 250 ps larger than these figures need at SS.
 
 Port budgets
 ------------

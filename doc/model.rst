@@ -104,6 +104,11 @@ with millions more queued), so the model was cut as follows. What each cut leave
   effects (write buffer, issue priority, demand queue, replay order) stay, but the prefetch and takeover
   rules are checked on one ray at a time.
 * A push and a pop in one cycle are of the same ray.
+* A replay token takes the lowest ready pending pop, where the slice takes the next ready entry after
+  the one replayed last.
+* A lane's candidate whose ray has neither a free credit nor a held line to give way is dropped when the
+  issue stage looks at it with a prefetch queue credit free, where the slice drops such an offer whether
+  or not the queue has a credit.
 * The node cache takes the head of the top's queues in every cycle and returns it after any delay, in
   any order. The queues still fill, because a request enters them at the end of its issue cycle and
   leaves a cycle later. A cover property shows that a full demand queue holding back the demand of a

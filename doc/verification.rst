@@ -428,7 +428,10 @@ the slice and delivery gates, but the mutant check reads the RTL without asserti
 dropped when it is not granted at once, and read again later, changes only the timing and order of requests under
 contention, which the specification leaves free. A lane clock enable that a reset leaves clear still clears a
 pick or an offer, which hold the enable open, but can leave the lane's round-robin pointer where it was, which changes
-only the order of requests. The choice of a free line slot changes only the tag. A takeover test that also counts a held line at the
+only the order of requests. The directed cases of a lane under a lowered credit limit run on three lanes, of slices 0,
+1 and 4, so a lane of another slice that keeps its blocked offer is not reached at the top (survivor 5 of the top's
+draw, in slice 5), since every lane of every slice would take about 24,000 cycles of the runs' 40 seconds. The choice
+of a free line slot changes only the tag. A takeover test that also counts a held line at the
 candidate's own depth changes nothing, because a held line's depth is never a candidate. A reset lost on the register
 front end's acknowledge sample is repeated by its synchronous clear while the ``clk`` domain is seen in reset, before
 the sample is used, and a property check of the register front end with free inputs from a zero start found its
