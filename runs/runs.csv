@@ -47,3 +47,7 @@ top-tB,npf,GDS (scratch; trunk by hand down the west channel with taps and trims
 top-r20,npf,GDS (slices r18; clk pin over the middle of the block),32.2,0.0,6.0,,,311554.1,
 top-r21,npf,GDS (slices r19),39.5,0.0,15.1,,0,311554.1,
 top-r22,npf,GDS (delay cell ahead of reg_rst_n's reset bypass; sign-off slack +5.2 ps),11.8,0.0,14.8,,0,311554.1,
+slice-r20,npf_slice,GDS (scratch; lane offer drop and the first replay rotation),11.3,0.0,11.5,,0,37637.1,
+top-r23,npf,GDS (scratch; slices r20),45.4,0.0,14.3,,0,311554.1,
+slice-r21,npf_slice,GDS (lane offer drop and replay rotation; built again from empty by make signoff),12.2,0.0,13.7,,0,37637.1,60.25
+top-r24,npf,GDS (slices r21; built again from empty by make signoff),44.8,0.0,10.2,,0,311554.1,

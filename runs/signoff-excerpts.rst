@@ -1,8 +1,39 @@
 Sign-off report excerpts
 ========================
 
-Release 1.1 layouts
--------------------
+Slice repairs (slice-r21, top-r24)
+----------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record`` on a clean clone of commit a619b06 with an empty build folder, 25 December.
+The slice's whole run::
+
+   PASS  slack        66 of 66 items passed, 514 s
+   PASS  coverage     3 of 3 items passed, 1589 s
+   PASS  drc          3 of 3 items passed, 2608 s
+   FAIL  mutants      1 of 2 items passed, 2880 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  ir           2 of 2 items passed, 2886 s
+   PASS  clocks       15 of 15 items passed, 4031 s
+   SIGNOFF FAIL npf_slice (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup +15.017 ps, hold +13.412 ps (FF), 8.46 mW, IR drop 0.194%, port-register skew 18.8 ps, utilisation
+60.25%, 55,151 synthesized cells. The top's run in that call was killed for lack of memory (runs/repairs-r01.rst)
+and was repeated alone on the same build at commit c29b5fb::
+
+   PASS  slack        66 of 66 items passed, 375 s
+   PASS  ir           2 of 2 items passed, 1676 s
+   PASS  mutants      2 of 2 items passed, 2495 s
+   PASS  drc          3 of 3 items passed, 4422 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail npf_slice: build/signoff/npf_slice/report.json says FAIL
+   SIGNOFF FAIL npf (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures: setup +37.502 ps, hold +11.895 ps (FF), 62.75 mW, IR drop 0.561%, port-register skew 19.5 ps, mutants 26 of
+30 overall and 16 of 20 in control, coverage 99.8% of lines and 99.7% of branches, DRC 0 judged markers in 632 of
+3,160 windows. The bench's runs took 35.9 s together.
+
+Release 1.1 layouts (slice-r19, top-r22)
+----------------------------------------
 
 Whole runs of each level on main's build, one after the other, each with ``--record`` (a release run cannot write the
 record), 25 December: ``signoff run signoff/npf_slice.toml -j 12 --record`` on slice-r19 (DEF ``1e2e7b794581``), then
