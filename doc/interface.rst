@@ -233,7 +233,8 @@ The block reads each resident ray's entries from the top downward, up to the sca
 and requests the lines of entries that it holds no line for, while the ray has fewer than ``C`` lines held or
 requested (``CREDIT_LIMIT``). The credit limit counts demand requests too. When all of a ray's credits are in use, the
 line of the ray's deepest entry that is held gives way to a newer, shallower entry, or to a demand. A lowered credit
-limit stops new requests until a ray's use falls below it and takes no line away. A slice whose bit in
+limit takes no line away. Until a ray's use falls below it, the ray requests a line only in place of a held line that
+gives way, so its number of lines does not grow. A slice whose bit in
 ``SLICE_ENABLE`` is 0 makes no prefetch requests, but its pops are delivered through demand requests.
 
 Which lines are requested, and in what order, is free: a testbench must not expect a particular request sequence. The

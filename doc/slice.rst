@@ -84,8 +84,9 @@ and the settings in the same cycle:
 Only eligibility is registered, behind the ray's clock gate, so it is one cycle behind the records. The lanes and the
 issue stage register the view of the ray they work on and use it a cycle later. A per-ray ``touched`` bit, set in
 the cycle after any change of the ray, marks both as stale, and lanes and the issue stage skip a touched ray for that
-cycle. A change of a setting marks every ray for one cycle. A view that was registered in an untouched cycle and is
-used in an untouched cycle therefore equals the view of the ray's current records.
+cycle. In the cycle of a setting change, the lanes and the issue stage treat every ray as touched. A view that was
+registered in an untouched cycle and is used in an untouched cycle therefore equals the view of the ray's current
+records.
 
 The settings are captured from the ports and applied one cycle later, together with a registered flag that marks the
 change. The flag reaches every ray, lane and the issue stage, so it is not left to a compare late in the cycle.

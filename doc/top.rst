@@ -364,8 +364,9 @@ Resets and start-up
 
 ``rst_n`` passes one ``npf_reset_sync`` in ``clk``. Its output is the ``rst_n`` of every slice, which synchronizes it
 once more, so the slices leave reset two cycles after the synchronizer releases. The same output clears the port
-readies, ``nc_req_valid`` and ``tu_line_valid`` asynchronously, so the ports go quiet at once. The handshake flip-flops
-use the asynchronous clear of their own domain's reset. Data registers have no reset.
+readies, ``nc_req_valid`` and ``tu_line_valid`` asynchronously, so the ports go quiet at once. It also opens the clock
+gate of the east output register, whose line, ray and entry load zeros at every edge of the reset. The handshake
+flip-flops use the asynchronous clear of their own domain's reset. Other data registers have no reset.
 
 Control flip-flops use a synchronous reset from a registered copy of the synchronizer's output. Each copy is one
 flip-flop placed in the region that it serves, so no synchronous reset has to cross the die and fan out in the same
@@ -391,8 +392,7 @@ therefore left out of the scan chains, as are the synchronizers.
      - middle return column stage and top drop, dispatch register, delivery merge register
    * - ``rst_east_n``
      - east end
-     - east ingress except the readies, east return column stage, gate of the east output register, east start-up
-       count
+     - east ingress except the readies, east return column stage, east start-up count
    * - ``rst_register_n``
      - north, middle
      - configuration registers, handshake resume count, register port start-up count
