@@ -79,7 +79,8 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=bank_refill"
     ]
   },
   "flow": {

@@ -198,6 +198,14 @@ at about twice its normal length.
        two waiting lines are of banks A and B, the bank-B pops keep the fixed latency, and the waiting lines are
        found afterwards.
      - Request latency, write buffer at full
+   * - ``+test=bank_refill``
+     - C = 4, D = 8, every line returned 1 cycle after its request: the 64 rays of slice 0 push four entries each
+       while the slice's ``SLICE_ENABLE`` bit is cleared, and the bit is then set. Then each ray alone pops its top
+       two entries and pushes two new ones, each push once the block is idle, and at the end the slice is drained.
+     - The returned tags name every slot of the four line banks once. Each pop finds its line, and each new entry is
+       requested 11 edges after its push, with no other request offered meanwhile, into a slot that holds no other
+       line of the slice.
+     - Request latency, line banks at full
 
 The directed cases run in this order:
 
@@ -242,8 +250,8 @@ The directed cases run in this order:
    * - First push after 150 idle cycles, and a pop and push of an empty ray in one cycle after idle
      - Delivered (R6).
 
-The slice's own sign-off runs the testbench with ``+test=workload`` and ``+test=latency``, on the slices inside
-the top. Full load
+The slice's own sign-off runs the testbench with ``+test=workload``, ``+test=latency`` and ``+test=bank_refill``, on
+the slices inside the top. The top's runs leave out ``+test=bank_refill`` to keep within the bench time. Full load
 never misses a line, so the workload run ends with directed cases of its own, which reach the slice's pending table,
 demand queue, write buffer and slot lists. They run in this order, with 1,000 cycles as the delivery bound:
 
@@ -409,9 +417,8 @@ What is not checked here
 The testbench sees only the ports, so the following are left to other checks: that no two slices drive the delivery
 merge in one cycle, the clock gating ratio, the floorplan findings (R9, R11) and the power figures (R10, section Power checks). The full-load run keeps stacks at most
 four deep, because deeper stacks with C = 4 need more than one request a cycle. Stacks deeper than C are covered by the
-directed case above. ``CREDIT_LIMIT`` and ``SCAN_DISTANCE`` are written only with values that fit their fields, so
-the saturation of a larger written word is not checked. The exact cycle of a register write, and so the same-cycle
-rules of ``STATUS`` and ``DROPPED_RETURNS``, cannot be seen at the ports: the checks accept any cycle of the transfer.
+directed case above. The exact cycle of a register write, and so the same-cycle rules of ``STATUS`` and
+``DROPPED_RETURNS``, cannot be seen at the ports: the checks accept any cycle of the transfer.
 The count of ``DROPPED_RETURNS`` is not driven to its saturation at 0xFFFF, which would take 65,535 cycles.
 
 The slice clock gate and the delivery stage's gates are checked on the RTL by two assertions of the design
@@ -431,7 +438,8 @@ pick or an offer, which hold the enable open, but can leave the lane's round-rob
 only the order of requests. The directed cases of a lane under a lowered credit limit run on three lanes, of slices 0,
 1 and 4, so a lane of another slice that keeps its blocked offer is not reached at the top (survivor 5 of the top's
 draw, in slice 5), since every lane of every slice would take about 24,000 cycles of the runs' 40 seconds. The choice
-of a free line slot changes only the tag. A takeover test that also counts a held line at the
+of a free line slot changes only the tag, but a bank's next free slot must be found again in time when the bank is
+nearly full, which ``+test=bank_refill`` times. A takeover test that also counts a held line at the
 candidate's own depth changes nothing, because a held line's depth is never a candidate. A reset lost on the register
 front end's acknowledge sample is repeated by its synchronous clear while the ``clk`` domain is seen in reset, before
 the sample is used, and a property check of the register front end with free inputs from a zero start found its

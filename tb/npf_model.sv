@@ -190,18 +190,15 @@ package npf_model_pkg;
 
     // register values
     function logic [31:0] stored_value(logic [7:0] address, logic [31:0] data);
-      int field;
       case (address)
         ADDR_SLICE_ENABLE: begin
           return data & 32'h3F;
         end
         ADDR_CREDIT_LIMIT: begin
-          field = int'(data[2:0]);
-          return field < 1 ? 1 : field > 4 ? 4 : field;
+          return data < 1 ? 1 : data > 4 ? 4 : data;
         end
         ADDR_SCAN_DISTANCE: begin
-          field = int'(data[3:0]);
-          return field < 1 ? 1 : field > 8 ? 8 : field;
+          return data < 1 ? 1 : data > 8 ? 8 : data;
         end
         default: begin
           return 0;

@@ -167,6 +167,7 @@ module npf_tb;
       "cases": run_cases();
       "test_mode": run_test_mode();
       "latency": run_latency();
+      "bank_refill": run_bank_refill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

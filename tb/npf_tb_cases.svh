@@ -1312,6 +1312,173 @@
     drain_rays(rays);
   endtask
 
+  // ray of the tag's slice with a stack entry whose line was returned to the tag's slot, other than the given node
+  function automatic int slot_holder(logic [10:0] tag, logic [47:0] except);
+    int slice;
+    slice = int'(tag[10:8]);
+    if (slice > 5) begin
+      return -1;
+    end
+    for (int ray = slice * 64; ray < slice * 64 + 64; ray++) begin
+      for (int index = 0; index < model.depth[ray]; index++) begin
+        logic [47:0] address;
+        address = model.stack[ray][index][63:16];
+        if (address != except && addr_tag.exists(address) && addr_tag[address] == tag) begin
+          return ray;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // C = 4, D = 8: the 64 rays of the slice hold four lines each, which fills every slot of its four line banks.
+  // Each ray in turn then gives up its top two lines and pushes two entries, which must be prefetched with the
+  // latency of an idle block into the two slots that its pops freed.
+  task automatic case_full_bank_refill(int slice);
+    logic [63:0] filled [64][4];
+    logic [10:0] filled_tag [64][4];
+    int slot_line [4][64];
+    string fill_listing [4];
+    string refill_listing [4];
+    int rays [$];
+    int delay_min;
+    int delay_max;
+    longint enabled;
+    logic [47:0] requested;
+    delay_min = u_nc.delay_min;
+    delay_max = u_nc.delay_max;
+    u_nc.delay_min = 1;
+    u_nc.delay_max = 1;
+    set_register(ADDR_SCAN_DISTANCE, 8);
+    set_register(ADDR_SLICE_ENABLE, 32'h3F & ~(32'(1) << slice));
+    wait_quiet(20);
+
+    // four entries a ray with the prefetch off
+    for (int index = 0; index < 64; index++) begin
+      logic [63:0] entries [$];
+      rays.push_back(slice * 64 + index);
+      fill_ray(rays[index], 4, entries);
+      foreach (entries[depth]) begin
+        filled[index][depth] = entries[depth];
+      end
+    end
+
+    // every line requested and returned, each into a slot of its own
+    set_register(ADDR_SLICE_ENABLE, 32'h3F);
+    enabled = cycle;
+    foreach (slot_line[bank, slot]) begin
+      slot_line[bank][slot] = -1;
+    end
+    for (int index = 0; index < 64; index++) begin
+      for (int depth = 0; depth < 4; depth++) begin
+        logic [47:0] address;
+        logic [10:0] tag;
+        address = filled[index][depth][63:16];
+        wait_returned(address, int'(enabled + 1000 - cycle));
+        filled_tag[index][depth] = '1;
+        if (!addr_tag.exists(address) || addr_outstanding[address] != 0) begin
+          fail($sformatf("full bank refill: entry %h of ray %0d at depth %0d not returned within 1000 cycles of the slice's enable",
+                         filled[index][depth], rays[index], depth));
+          continue;
+        end
+        tag = addr_tag[address];
+        filled_tag[index][depth] = tag;
+        if (int'(tag[10:8]) != slice) begin
+          fail($sformatf("full bank refill: line of ray %0d at depth %0d has tag %h, not of slice %0d",
+                         rays[index], depth, tag, slice));
+        end else if (slot_line[tag[7:6]][tag[5:0]] >= 0) begin
+          fail($sformatf("full bank refill: slot %0d of bank %0d holds the lines of ray %0d at depth %0d and of ray %0d at depth %0d",
+                         tag[5:0], tag[7:6], rays[slot_line[tag[7:6]][tag[5:0]] / 4],
+                         slot_line[tag[7:6]][tag[5:0]] % 4, rays[index], depth));
+        end else begin
+          slot_line[tag[7:6]][tag[5:0]] = index * 4 + depth;
+        end
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      int used;
+      used = 0;
+      for (int slot = 0; slot < 64; slot++) begin
+        if (slot_line[bank][slot] >= 0) begin
+          used++;
+        end
+      end
+      if (used != 64) begin
+        fail($sformatf("full bank refill: %0d of the 64 slots of bank %0d of slice %0d hold a line", used, bank, slice));
+      end
+    end
+
+    // slots by ray, from the bottom entry up
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 64; index++) begin
+        string slots;
+        bit any;
+        slots = "";
+        any = 0;
+        for (int depth = 0; depth < 4; depth++) begin
+          if (int'(filled_tag[index][depth][10:8]) == slice && int'(filled_tag[index][depth][7:6]) == bank) begin
+            slots = {slots, $sformatf("%s%0d", depth > 0 ? "," : "", filled_tag[index][depth][5:0])};
+            any = 1;
+          end else begin
+            slots = {slots, depth > 0 ? ",-" : "-"};
+          end
+        end
+        if (any) begin
+          fill_listing[bank] = {fill_listing[bank], $sformatf(" %0d:%s", rays[index], slots)};
+        end
+      end
+      $display("npf_tb: slice %0d bank %0d filled, ray:slots from the bottom entry up:%s", slice, bank,
+               fill_listing[bank]);
+    end
+
+    // each ray alone: two pops that find their lines, then two pushes into the freed slots
+    foreach (rays[index]) begin
+      int ray;
+      logic [10:0] freed [2];
+      logic [10:0] taken [2];
+      ray = rays[index];
+      for (int k = 0; k < 2; k++) begin
+        logic [63:0] top;
+        top = model.top(ray);
+        freed[k] = addr_tag[top[63:16]];
+        expect_hit[ray] = 1;
+        pop_now(ray);
+        wait_delivered(ray);
+      end
+      for (int k = 0; k < 2; k++) begin
+        logic [63:0] entry;
+        int holder;
+        if (index > 0 || k > 0) begin
+          wait_returned(requested, 100);
+        end
+        entry = new_entry();
+        requested = entry[63:16];
+        push_now(ray, entry);
+        time_rise(TIMED_FREE_CREDIT, ray, requested, last_push[ray]);
+        taken[k] = nc_req_tag;
+        if (!(nc_req_valid && nc_req_addr == requested)) begin
+          continue;
+        end
+        holder = slot_holder(taken[k], requested);
+        if (holder >= 0) begin
+          fail($sformatf("full bank refill: entry %h of ray %0d requested with tag %h, whose slot holds a line of ray %0d",
+                         entry, ray, taken[k], holder));
+        end
+      end
+      refill_listing[freed[0][7:6]] = {refill_listing[freed[0][7:6]], $sformatf(" %0d:%0d,%0d>%0d,%0d", ray,
+                                       freed[0][5:0], freed[1][5:0], taken[0][5:0], taken[1][5:0])};
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      $display("npf_tb: slice %0d bank %0d refilled, ray:slots freed by the two pops>slots of the two pushes:%s",
+               slice, bank, refill_listing[bank]);
+    end
+
+    drain_rays(rays);
+    set_register(ADDR_SCAN_DISTANCE, 4);
+    u_nc.delay_min = delay_min;
+    u_nc.delay_max = delay_max;
+  endtask
+
   // the slice's sign-off runs the workload alone, so the workload ends with these cases
   task automatic run_workload_cases();
     pop_age_limit = 1000;

@@ -508,8 +508,8 @@
   // registers in mid-traffic
   task automatic run_regs();
     logic [31:0] data;
-    int credit_values [5] = '{0, 1, 3, 5, 7};
-    int scan_values [5] = '{0, 1, 8, 9, 15};
+    logic [31:0] credit_values [8] = '{0, 1, 3, 5, 7, 8, 32'h8000_0000, 32'hFFFF_FFFF};
+    logic [31:0] scan_values [8] = '{0, 1, 8, 9, 15, 16, 32'h8000_0000, 32'hFFFF_FFFF};
     logic [63:0] entries [$];
     u_nc.ready_percent = 90;
     u_nc.delay_min = 2;
@@ -1088,4 +1088,11 @@
     for (int slice = 0; slice < 6; slice++) begin
       case_write_buffer_banks(slice);
     end
+  endtask
+
+  // a full line bank of slice 0 refilled in an idle block
+  task automatic run_bank_refill();
+    restore_configuration();
+    wait_cycles(20);
+    case_full_bank_refill(0);
   endtask
