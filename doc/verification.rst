@@ -110,9 +110,10 @@ Checks
 Runs
 ----
 
-Each run is one set of plusargs. The twelve runs took 25.4 and 26.3 seconds together in Verilator (sums of its wall
-times) in two partial sign-off runs of the top on commits 550b4c1 and 87dd4c0, each beside the slice's whole run, most
-of it in ``cases``, ``workload``, ``latency`` and ``regs``. The ``clk`` domain
+Each run is one set of plusargs. The top's twelve runs took 32.7 seconds together in Verilator (sums of its wall
+times) in a partial sign-off run of the top on the testbench of commit 979531c, and 39.1 seconds with the testbench
+before it on a more loaded machine, most of it in ``cases``, ``workload``, ``latency`` and ``regs``. The slice's three
+runs took 13.9 seconds. The ``clk`` domain
 simulates at about 1,000 cycles a second while rays are resident in every slice, and at 2,500 with one slice busy.
 A run prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` otherwise. A watchdog ends a run
 at about twice its normal length.

@@ -1,8 +1,35 @@
 Sign-off report excerpts
 ========================
 
-Slice repairs (slice-r21, top-r24)
-----------------------------------
+Sign-off after the slice repairs (slice-r21, top-r24)
+-----------------------------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record`` on a clean clone of commit bb005b5 with an empty build folder, 25 December,
+144 minutes (runs/repairs-r02.rst). The slice's whole run::
+
+   PASS  bench        6 of 6 items passed, 2306 s
+   PASS  clocks       15 of 15 items passed, 2458 s
+   PASS  drc          3 of 3 items passed, 2780 s
+   PASS  mutants      2 of 2 items passed, 2950 s
+   PASS  ir           2 of 2 items passed, 3082 s
+   SIGNOFF PASS npf_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup +15.017 ps, hold +13.412 ps (FF), 8.48 mW, IR drop 0.195%, port-register skew 18.8 ps, mutants 26 of
+30 overall and 17 of 20 in control, coverage 100% of lines and branches. The top's whole run::
+
+   PASS  bench        16 of 16 items passed, 1568 s
+   PASS  ir           2 of 2 items passed, 2133 s
+   PASS  mutants      2 of 2 items passed, 2923 s
+   PASS  drc          3 of 3 items passed, 4173 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS npf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Figures: setup +37.502 ps, hold +11.895 ps (FF), 62.89 mW, IR drop 0.561%, port-register skew 19.5 ps, mutants 26 of
+30 overall and 16 of 20 in control, coverage 99.8% of lines and 99.7% of branches, DRC 0 judged markers. The bench's
+twelve runs took 30.7 s together.
+
+Slice repairs, first call (slice-r21, top-r24)
+----------------------------------------------
 
 ``make signoff SIGNOFF_OPTIONS=--record`` on a clean clone of commit a619b06 with an empty build folder, 25 December.
 The slice's whole run::

@@ -9,7 +9,7 @@ npf,exceptions,20
 npf,hold_slack_ns,0.011895
 npf,max_delays_ns,14.166
 npf,period_ns,0.833
-npf,power_mw,62.7451
+npf,power_mw,62.8914
 npf,setup_slack_ns,0.037502
 npf,synth_cells,14860
 npf,timed_endpoints,51024
@@ -23,7 +23,7 @@ npf_slice,excepted_endpoints,32
 npf_slice,exceptions,11
 npf_slice,hold_slack_ns,0.013412
 npf_slice,period_ns,0.833
-npf_slice,power_mw,8.45997
+npf_slice,power_mw,8.48436
 npf_slice,setup_slack_ns,0.015017
 npf_slice,synth_cells,55151
 npf_slice,timed_endpoints,54981
