@@ -82,3 +82,43 @@ Both draws also found every wire, via, pin and cell of the database in the GDS. 
 rules against the metal above (V2, V4, V5, V6 and V7, about 90% of them), M4.S.5, M1.S.2, LIG.S.4-5, M5.S.5,
 LIG.LISD.S.7, V0.S.1, M4.S.3, M4.S.4, V1.S.4, LIG.SDT.S.8 and GATE.ACTIVE.S.4, and in draw 3 GATE.S.1 as well, all
 of them rules that the stock blocks break too.
+
+Slice-r21 and top-r24
+---------------------
+
+The further draws ran on the build of the sign-off call on commit bb005b5 (runs/repairs-r02.rst), after that call had
+ended, with the same command and their own output folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Result
+     - Windows
+     - Stock markers
+     - Stock rules
+     - Time
+   * - slice, default (whole run)
+     - pass, 0 judged markers
+     - 78 of 390
+     - 65,013
+     - 14
+     - 2,780 s at 10 jobs
+   * - slice, ``--seed 2``
+     - pass, 0 judged markers
+     - 78 of 390
+     - 65,994
+     - 12
+     - 829 s at 4 jobs
+   * - slice, ``--seed 3``
+     - pass, 0 judged markers
+     - 78 of 390
+     - 64,503
+     - 14
+     - 796 s at 4 jobs
+   * - top, default (whole run)
+     - pass, 0 judged markers
+     - 632 of 3,160
+     - 362,710
+     - 16
+     - 4,173 s at 10 jobs
