@@ -122,3 +122,11 @@ ended, with the same command and their own output folders.
      - 362,710
      - 16
      - 4,173 s at 10 jobs
+   * - top, ``--seed 2``
+     - pass, 0 judged markers
+     - 632 of 3,160
+     - 370,951
+     - 16
+     - 4,311 s at 7 jobs
+
+The top's draw 3 was not run on top-r24.
