@@ -209,8 +209,9 @@ A replay token takes the next ready entry after the one replayed last, in rotati
 seven other entries are replayed ahead of a ready one. A 3-bit pointer holds the entry replayed last and starts at entry
 7, so the first token after reset takes the lowest ready entry. The line is taken from the write buffer when an entry
 that waits for its bank holds the entry's slot, other than the older entry of a full buffer, and read from the bank
-otherwise. A token that must read a forced bank does nothing, and the next token takes the same entry. The delivery
-runs on the pop schedule with the kept entry.
+otherwise. A token that must read a forced bank does nothing and leaves the pointer where it was, so the next token
+takes the next ready entry after the one replayed last, which can be another entry that became ready in the meantime.
+The delivery runs on the pop schedule with the kept entry.
 
 Scan lanes
 ----------
