@@ -96,7 +96,7 @@ Hold repair
 Hold is repaired twice. Before routing, the repair after the clock tree aims at 15 ps of hold slack at both corners
 on placement estimates (``HOLD_SLACK_MARGIN``), and after routing the repair on extracted parasitics aims at 3 ps. The
 15 ps follow from how far the estimate and sign-off's extraction differ at the endpoints that are near the margin.
-``flow/hold_estimate.tcl`` times one final layout both ways at FF, endpoint by endpoint. On the slice of release 1.1
+``flow/hold_estimate.tcl`` times one final layout both ways at FF, endpoint by endpoint. On slice-r19
 (9,456 endpoints within 30 ps of the margin) sign-off's extraction reads hold 0.5 ps worse on average, 4.9 ps worse at
 the 5% quantile, 8.7 ps at 1% and 17.0 ps at 0.1%. The 15 ps thus cover all but about ten endpoints of a slice, which
 the routed repair then mends, and sign-off read +12.5 ps. On release 1.0's slice, with its longer tree, the same

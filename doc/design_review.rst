@@ -141,8 +141,8 @@ both levels, the modes, the corners, the port budgets and the figures of release
        centroid of its sinks and the tree builder balances gated against ungated branches in the slice; at the top the
        gates and free branches of each register tap are evened out by script (``flow/npf/clock_balance.tcl``). Spread
        target 100 ps.
-     - ``make clock-arrival`` on release 1.0 (``runs/clock-baseline.rst``) and on the release 1.1 layouts
-       (``runs/clock-r01.rst``).
+     - ``make clock-arrival`` on release 1.0 (``runs/clock-baseline.rst``) and on the layouts of the new clock
+       structure (``runs/clock-r01.rst``, ``runs/repairs-r01.rst``).
    * - R17
      - Halving the top's hold buffers, mostly RVT, lifts its SLVT share from 31.8% to about 37%, over the 32% limit.
      - high

@@ -196,19 +196,19 @@ by the tree builder. SRAM clock pins are sinks of the same tree behind their acc
 
    * - clk from the slice's pin, nominal
      - release 1.0 (slice-r15)
-     - release 1.1 (slice-r19)
+     - slice-r21
    * - mean over the registers, SS
      - 538.1 ps
-     - 336.2 ps
+     - 341.7 ps
    * - spread over the registers, SS
      - 47.7 ps
-     - 36.8 ps
+     - 38.7 ps
    * - mean, FF
      - 295.5 ps
-     - 201.6 ps
+     - 206.5 ps
    * - hold buffers
      - 13,588
-     - 4,436
+     - 4,785
 
 The tree builder takes x16 buffers inside the tree, which took 8 ps off the mean against
 its own choice of sizes, where x24 added 23 ps (runs/clock-r01.rst).
@@ -306,27 +306,29 @@ placement, LVT buffers and wire estimate as the slice.
 
    * - clk from the block's pin, nominal, flat
      - release 1.0 (top-r17)
-     - release 1.1 (top-r22)
+     - top-r24 on slice-r21
    * - slice pins, SS
      - 321.6 ps
-     - 308.0 ps
+     - 271.6 ps
    * - mean over the block's registers, SS
      - 831.4 ps
-     - 614.0 ps
+     - 583.5 ps
    * - spread over the block's registers, SS
      - 64.7 ps
-     - 50.9 ps
+     - 54.7 ps
    * - top's mean minus slices' mean, SS / FF
      - +10.1 / -8.2 ps
-     - +11.7 / +5.0 ps
+     - +13.4 / +1.3 ps
    * - hold buffers at the top
      - 15,910
-     - 8,552
+     - 7,991
 
-The block's mean insertion misses the target of 600 ps by 14.0 ps. The tree builder
+The block's mean insertion is 16.5 ps inside the target of 600 ps. The tree builder
 balances the top's registers and the slice pins against the slices' latest registers, and
 the slice pins wait for the top's own registers, so the common latency is set by the
-slowest of the two ways (runs/clock-r01.rst).
+slower of the two ways. Layouts of the same clock structure gave 593 to 614 ps (top-r20
+to top-r22, runs/clock-r01.rst), so the margin rests on the placement of top-r24
+(runs/repairs-r01.rst) and a later layout must measure it again.
 
 Placement results
 -----------------
