@@ -10,7 +10,11 @@ minutes.
 
 Both models use one slice with two rays. Ray r has its own stack macro, line bank and scan lane, as rays
 0 and 1 do in the RTL. Each stack holds two entries and each bank two slots, and a ray has two line
-records, so the credit limit is 1 or 2. The models check the following.
+records, so the credit limit is 1 or 2. The pending table has one entry for each ray, where the slice
+allocates the lowest free of its eight entries (see the cut list below). A replay token takes the next
+ready entry after the one replayed last, in rotation over the entries. A pointer holds the entry
+replayed last. It starts at the last entry after reset, so the first token takes the lowest ready
+entry, and it moves only when a token delivers a line. The models check the following.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +30,8 @@ records, so the credit limit is 1 or 2. The models check the following.
    * - Order
      - The delivered entry must be the entry that the traversal unit popped, and a line must arrive only
        for a ray with a pop outstanding. With at most one pop outstanding per ray this is the pop order.
+       In the message model a replay token must not pass over a ready pending pop more often than there
+       are other entries. The pipeline model does not check the replay order.
    * - No lost pop
      - Liveness: from every reachable state a state without an outstanding pop can be reached (for each
        ray in the message model, for both rays at once in the pipeline model).
@@ -75,10 +81,16 @@ Each rule firing is one clock cycle. Its parameters are the cycle's inputs: a pu
 whether the entry is marked), a pop and its ray, and a return of any tag that the node cache has taken.
 The model holds the pop and push ingress stages ahead of the lookup, the ray's depth, the stack macro
 rows with the push write register and its read bypass, the line records (requested, arrived and held,
-with the popped bit), the pending table, the return input register, the two-entry write buffer with its
-entries being delivered, the first-free-slot register of each bank, the eligibility flops and candidate
-register of each lane, the round-robin pointer, a one-entry demand queue and a two-entry prefetch queue
-at the top, and the top's replay token logic with its hold-off counter.
+with the popped bit), the pending table with its replay pointer, the return input register, the
+two-entry write buffer with its entries being delivered, the first-free-slot register of each bank, the
+eligibility flops and candidate register of each lane, the round-robin pointer, a one-entry demand queue
+and a two-entry prefetch queue at the top, and the top's replay token logic with its hold-off counter.
+
+A token whose line must be read from a bank that a full write buffer writes by force does nothing, and
+the pointer stays where it was, so the next token again takes the next ready entry after the one
+replayed last. A lane's candidate is dropped in any cycle in which its ray has neither a free credit
+nor a held line below it, whether or not a demand issues in that cycle and whether or not the prefetch
+queue has a credit.
 
 The line to the traversal unit is modelled as a counter per ray that starts at the lookup. The line is
 on ``tu_line_*`` when the counter reads ``LINE_AT``, and the ray's outstanding bit is cleared when it
@@ -104,11 +116,11 @@ with millions more queued), so the model was cut as follows. What each cut leave
   effects (write buffer, issue priority, demand queue, replay order) stay, but the prefetch and takeover
   rules are checked on one ray at a time.
 * A push and a pop in one cycle are of the same ray.
-* A replay token takes the lowest ready pending pop, where the slice takes the next ready entry after
-  the one replayed last.
-* A lane's candidate whose ray has neither a free credit nor a held line to give way is dropped when the
-  issue stage looks at it with a prefetch queue credit free, where the slice drops such an offer whether
-  or not the queue has a credit.
+* The pending table has one entry for each ray, which every pending pop of the ray takes. The slice
+  allocates the lowest free entry, so the entry of a pop depends on which entries were free at its
+  lookup. Of two ready pops the slice can then replay first the one of the ray it replayed last, which
+  the model never does. With the allocation modelled the search reached about 3.4 million states and
+  the liveness proof did not finish in five minutes. The message model has the same table.
 * The node cache takes the head of the top's queues in every cycle and returns it after any delay, in
   any order. The queues still fill, because a request enters them at the end of its issue cycle and
   leaves a cycle later. A cover property shows that a full demand queue holding back the demand of a
@@ -127,6 +139,11 @@ with millions more queued), so the model was cut as follows. What each cut leave
 * The model takes a delivered line's value at the lookup. That the buffer entry still holds it in the
   read stage, because no return is loaded into an entry being taken, is left to the RTL's assertions
   and simulation.
+* The issue stage is simpler than the slice's in three points. A demand goes to the lowest ray with a
+  pending pop that needs one, where the slice takes pending entries in turn. A lane's candidate whose
+  ray was pushed or popped is dropped only in a cycle in which no demand issues, where the slice drops
+  the offer at once. A candidate is judged against the ray's records of the current cycle, where the
+  slice's offer waits a cycle after any change to its ray.
 * With one ray a bank, the bank read that keeps an entry waiting is made by the ray that owns the
   line, whose next pop is then early. So no pop or token meets a full buffer whose oldest entry holds
   its line, and the rule that such an entry is not read from is not exercised by the model. Removing
@@ -176,9 +193,10 @@ the RTL must do the same.
 Results
 -------
 
-``model/run.sh`` was run with 4 threads on the build machine, which other jobs shared. The pipeline
-model spends most of its time in rumur's liveness proof, which runs after the state search on one
-thread. The cover property was hit 2,006 times.
+``model/run.sh`` was run with 4 threads on the build machine while a sign-off run used ten of its
+cores. The pipeline model spends most of its time in rumur's liveness proof, which runs after the state
+search on one thread, and its 279 s leave little of the five-minute limit on a loaded machine. The cover
+property was hit 4,012 times.
 
 .. list-table::
    :header-rows: 1
@@ -189,14 +207,14 @@ thread. The cover property was hit 2,006 times.
      - Time
      - Result
    * - ``npf_messages.m``
-     - 842,016
-     - 4,001,096
-     - 22 s
+     - 2,107,984
+     - 9,857,692
+     - 58 s
      - no error
    * - ``npf_pipeline.m``
-     - 1,153,768
-     - 5,727,659
-     - 155 s (search 35 s)
+     - 2,037,598
+     - 10,030,953
+     - 279 s
      - no error
 
 Before the cuts above, the pipeline model was stopped at the five-minute limit with 12 to 20 million
@@ -258,9 +276,20 @@ Each is written as a directed test in ``tests/cases``.
      - 59,543 states, 1 s
      - replay token found no ready pending pop
      - ``model_replay_holdoff.txt``
+   * - Replay pointer never moved, which gives the lowest ready pending pop
+     - message
+     - 310,427 states, 3 s
+     - ready pending pop passed over too often
+     - replay under load in ``+test=workload``
 
 Forwarding limited to records in state arrived (a held record always read from the bank) was also run,
 with a rule under which a delivered line stayed in the buffer until it was written. It found no error in
 the 200 seconds it was given, which did not complete the search. With the present rule a delivered
 entry is never written, so no stale write can mark a younger record of the same slot held. The RTL
 forwards on every read as decided above.
+
+Two broken rules are not caught. With the replay pointer never moved, the pipeline model passes, since it
+has no check of the replay order. With a blocked candidate never dropped it passes as well, with
+2,233,506 states in 218 s: the lane has only ray 1, whose own pops free its credits again, so no other
+ray waits behind the candidate. The testbench's workload run covers both in the RTL (the credit limit
+cases and replay under load).

@@ -75,6 +75,8 @@ var
   depth: array[Ray] of Depth;
   recs: array[Ray] of array[RecNum] of LineRecord;
   pend: array[Ray] of PendEntry;
+  replayed: Ray;
+  passed: array[Ray] of 0..RAYS-1;
   bank: array[Ray] of array[Slot] of NodeId;
 
   -- requests queued at the top or taken by the node cache, by tag
@@ -210,6 +212,17 @@ begin
   return DEPTH;
 end;
 
+-- next ready pending pop after the one replayed last, in rotation
+function NextReady(): 0..RAYS;
+var r: Ray;
+begin
+  for n := 1 to RAYS do
+    r := (replayed + n) % RAYS;
+    if pend[r].state = Ready then return r; end;
+  end;
+  return RAYS;
+end;
+
 procedure Release(r: Ray; k: RecNum);
 begin
   undefine bank[r][recs[r][k].slot];
@@ -241,9 +254,11 @@ begin
     tuWait[r] := false;
     depth[r] := 0;
     pend[r].state := Idle;
+    passed[r] := 0;
     for k: RecNum do recs[r][k].valid := false; end;
     for s: Slot do tags[r][s].state := Free; end;
   end;
+  replayed := RAYS - 1;
   eastCount := 0;
   lineCount := 0;
   tokenSent := false;
@@ -372,20 +387,25 @@ end;
 rule "slice replay"
   eastCount > 0 & east[0].kind = Token
 ==>
-var found: boolean; k: RecNum;
+var r: 0..RAYS; k: RecNum;
 begin
-  found := false;
-  for r: Ray do
-    if !found & pend[r].state = Ready then
-      found := true;
-      k := pend[r].rec;
-      SendLine(r, pend[r].entry, bank[r][recs[r][k].slot]);
-      Release(r, k);
-      undefine pend[r];
-      pend[r].state := Idle;
+  r := NextReady();
+  assert r != RAYS "replay token with no ready pending pop";
+  k := pend[r].rec;
+  SendLine(r, pend[r].entry, bank[r][recs[r][k].slot]);
+  Release(r, k);
+  undefine pend[r];
+  pend[r].state := Idle;
+  replayed := r;
+
+  -- a ready pop waits for at most RAYS-1 others
+  passed[r] := 0;
+  for y: Ray do
+    if pend[y].state = Ready then
+      assert passed[y] < RAYS - 1 "ready pending pop passed over too often";
+      passed[y] := passed[y] + 1;
     end;
   end;
-  assert found "replay token with no ready pending pop";
   tokenSent := false;
   EastShift();
 end;

@@ -121,6 +121,7 @@ var
   -- ray records and pending table
   recs: AllRecords;
   pend: array[Ray] of PendEntry;
+  replayed: Ray;
   flight: array[Ray] of 0..CLEAR_AT;
   replayRequest: boolean;
 
@@ -228,6 +229,17 @@ begin
   return DEPTH;
 end;
 
+-- next ready pending pop after the one replayed last, in rotation
+function NextReady(): RayOpt;
+var r: Ray;
+begin
+  for n := 1 to RAYS do
+    r := (replayed + n) % RAYS;
+    if pend[r].state = Ready then return r; end;
+  end;
+  return NONE_RAY;
+end;
+
 function Outstanding(r: Ray): boolean;
 begin
   return pend[r].state != Idle | flight[r] != 0;
@@ -300,6 +312,7 @@ var
   count: 0..WBUF;
   kept: array[0..WBUF-1] of LineWrite;
   lineRay: RayOpt;
+  replay: RayOpt;
   tokenNow: boolean;
   newPop: PopStage;
   newPush: PushStage;
@@ -501,31 +514,29 @@ begin
       depth[r] := i;
     end;
   elsif popPipe[INGRESS].kind = Token then
-    found := false;
-    for x: Ray do
-      if !found & pend[x].state = Ready then
-        found := true;
-        k := pend[x].rec;
-        touched[x][k] := true;
-        if CopyOf(x, recs[x][k].slot, forced) != COPY_NONE | !(forced & wb[0].bank = x) then
-          copy := CopyOf(x, recs[x][k].slot, forced);
-          if copy != COPY_NONE then
-            data := CopyData(copy);
-            if copy = COPY_RETURN then returnTaken := true; else taken[copy] := true; end;
-          else
-            data := bank[x][recs[x][k].slot];
-            bankRead[x] := true;
-          end;
-          assert pend[x].entry = tuExpect[x] "replayed entry is not the popped entry";
-          assert data = pend[x].entry "line data is not the entry's node";
-          flight[x] := 1;
-          Release(x, k);
-          undefine pend[x];
-          pend[x].state := Idle;
-        end;
+    replay := NextReady();
+    assert replay != NONE_RAY "replay token found no ready pending pop";
+    r := replay;
+    k := pend[r].rec;
+    touched[r][k] := true;
+    -- a token stopped by the forced bank does nothing and leaves the pointer
+    if CopyOf(r, recs[r][k].slot, forced) != COPY_NONE | !(forced & wb[0].bank = r) then
+      copy := CopyOf(r, recs[r][k].slot, forced);
+      if copy != COPY_NONE then
+        data := CopyData(copy);
+        if copy = COPY_RETURN then returnTaken := true; else taken[copy] := true; end;
+      else
+        data := bank[r][recs[r][k].slot];
+        bankRead[r] := true;
       end;
+      assert pend[r].entry = tuExpect[r] "replayed entry is not the popped entry";
+      assert data = pend[r].entry "line data is not the entry's node";
+      flight[r] := 1;
+      Release(r, k);
+      undefine pend[r];
+      pend[r].state := Idle;
+      replayed := r;
     end;
-    assert found "replay token found no ready pending pop";
   end;
 
   -- push lookup, after a pop of the same cycle
@@ -547,6 +558,14 @@ begin
   -- a waiting candidate notes every push and pop of its ray, also while demands hold the issue stage
   for x: Ray do
     if lane[x].valid & event[x] then lane[x].dirty := true; end;
+  end;
+
+  -- blocked candidates leave the lane whatever the issue stage does
+  for x: Ray do
+    if lane[x].valid & CreditsInUse(recs0[x]) >= limit & DeepestHeld(recs0[x], lane[x].index) = RECORDS then
+      undefine lane[x];
+      lane[x].valid := false;
+    end;
   end;
 
   -- prefetch issue when no demand went, lanes in turn
@@ -574,9 +593,6 @@ begin
           issued := true;
           issueRec := victim;
           issueRecord.slot := recs0[l][victim].slot;
-        else
-          undefine lane[l];
-          lane[l].valid := false;
         end;
         if issued then
           issueRay := l;
@@ -795,6 +811,7 @@ begin
   end;
   tokenNext := false;
   holdoff := 0;
+  replayed := RAYS - 1;
   writeReg.valid := false;
   replayRequest := false;
   returnReg.valid := false;
