@@ -196,7 +196,7 @@ by the tree builder. SRAM clock pins are sinks of the same tree behind their acc
 
    * - clk from the slice's pin, nominal
      - release 1.0 (slice-r15)
-     - slice-r21
+     - release 1.1 (slice-r21)
    * - mean over the registers, SS
      - 538.1 ps
      - 341.7 ps
@@ -306,7 +306,7 @@ placement, LVT buffers and wire estimate as the slice.
 
    * - clk from the block's pin, nominal, flat
      - release 1.0 (top-r17)
-     - top-r24 on slice-r21
+     - release 1.1 (top-r24)
    * - slice pins, SS
      - 321.6 ps
      - 271.6 ps

@@ -1,6 +1,32 @@
 Sign-off report excerpts
 ========================
 
+Release 1.1 (slice-r21, top-r24)
+--------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--release`` on a clean clone of commit abfc81e with an empty build folder, 26 December,
+175 minutes (runs/release-1.1.rst). The slice's release run::
+
+   PASS  bench        6 of 6 items passed, 1352 s
+   PASS  drc          3 of 3 items passed, 2695 s
+   PASS  clocks       15 of 15 items passed, 2886 s
+   PASS  mutants      2 of 2 items passed, 3103 s
+   PASS  coverage     3 of 3 items passed, 3413 s
+   SIGNOFF PASS npf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures: setup +15.017 ps, hold +13.412 ps (FF), 8.48 mW, IR drop 0.195%, mutants 26 of 30 overall and 17 of 20 in
+control, coverage 100% of lines and branches. The top's release run::
+
+   PASS  bench        16 of 16 items passed, 2254 s
+           note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 3718 s
+   PASS  drc          3 of 3 items passed, 5553 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS npf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Figures: setup +37.502 ps, hold +11.895 ps (FF), 62.89 mW, IR drop 0.561%, mutants 26 of 30 overall and 16 of 20 in
+control, coverage 99.8% of lines and 99.7% of branches, DRC 0 judged markers.
+
 Sign-off after the slice repairs (slice-r21, top-r24)
 -----------------------------------------------------
 
