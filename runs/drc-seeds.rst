@@ -128,5 +128,12 @@ ended, with the same command and their own output folders.
      - 370,951
      - 16
      - 4,311 s at 7 jobs
+   * - top, ``--seed 3``
+     - pass, 0 judged markers
+     - 632 of 3,160
+     - 370,723
+     - 17
+     - 5,186 s at 7 jobs
 
-The top's draw 3 was not run on top-r24.
+The top's draw 3 ran on the build of the release call on commit abfc81e (runs/release-1.1.rst), after that call had
+ended. The release runs' own default draws gave the same markers as the call on bb005b5 (65,013 and 362,710).
