@@ -111,12 +111,12 @@ Runs
 ----
 
 Each run is one set of plusargs. The top's twelve runs took 32.7 seconds together in Verilator (sums of its wall
-times) in a partial sign-off run of the top on the testbench of commit 979531c, and 39.1 seconds with the testbench
-before it on a more loaded machine, most of it in ``cases``, ``workload``, ``latency`` and ``regs``. The slice's three
-runs took 13.9 seconds. The ``clk`` domain
-simulates at about 1,000 cycles a second while rays are resident in every slice, and at 2,500 with one slice busy.
-A run prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` otherwise. A watchdog ends a run
-at about twice its normal length.
+times) in a partial sign-off run of the top on the testbench of commit 979531c, 30.7 seconds in the sign-off call on
+commit bb005b5 and 41.2 seconds in the release call on commit abfc81e. Most of it is spent in ``cases``, ``workload``,
+``latency`` and ``regs``. The slice's three runs took 13.7 to 14.6 seconds. The ``clk`` domain simulates at about
+1,000 cycles a second while rays are resident in every slice, and at 2,500 with one slice busy. A run prints ``BENCH
+PASS`` as its last line when no check failed, and ``BENCH FAIL`` otherwise. A watchdog ends a run at about twice its
+normal length.
 
 .. list-table::
    :header-rows: 1

@@ -75,8 +75,8 @@ Figures: setup +37.502 ps, hold +11.895 ps (FF), 62.89 mW, IR drop 0.561%, mutan
 control, coverage 99.8% of lines and 99.7% of branches, 0 judged DRC markers. Both reports carry ``release: true``.
 
 The bench check noted that the top's twelve runs took 41 s in all, over the 40 s past which the command's gate-level
-simulation and mutants slow down. The same runs took 30.7 s in the call on commit bb005b5. The bench ran while the
-top's layout checks used the other cores, and the note is not a failed item.
+simulation and mutants slow down. The same runs took 30.7 s in the call on commit bb005b5, where the command also ran its
+checks side by side. The cause of the difference was not traced. The note is not a failed item.
 
 Own checks
 ----------
